@@ -17,7 +17,7 @@ export DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFF
 FLOW_COMMON := flow/common/asap7.mk flow/common/orfs.sh flow/common/stage.py flow/common/synth_stat.py
 SYNTH_SCRIPTS := flow/scripts/synth.tcl
 LAYOUT_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
-CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_groups.tcl
 
 .PHONY: all synth floorplan place route gds views signoff model clean
 all: place
@@ -25,13 +25,14 @@ all: place
 # slc_slice
 SLICE := build/slc_slice
 SLICE_CONFIG := flow/slc_slice/config.mk
+SLICE_CTS_CONFIG := flow/slc_slice/cts.mk
 SLICE_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("designs/slc_slice.json"))["files"]))' 2>/dev/null)
 export SLC_SLICE_RTL = $(abspath $(SLICE_RTL))
 SLICE_SDC := constraints/slc_slice.func.sdc constraints/slc_slice.shift.sdc flow/slc_slice/flow.sdc
 SLICE_FLOORPLAN := scripts/floorplan_slice.py flow/slc_slice/pdn.tcl
 
 .PHONY: slc_slice-synth slc_slice-floorplan slc_slice-place slc_slice-cts slc_slice-grt slc_slice-route \
-  slc_slice-final slc_slice-views slc_slice-report slc_slice-report-final slc_slice-early slc_slice-signoff
+  slc_slice-final slc_slice-views slc_slice-report slc_slice-report-final slc_slice-clock slc_slice-early slc_slice-signoff
 synth: slc_slice-synth
 floorplan: slc_slice-floorplan
 place: slc_slice-place
@@ -66,7 +67,7 @@ slc_slice-place: slc_slice-floorplan
 slc_slice-cts: slc_slice-place
 	$(STAGE) --name $@ --stamp $(SLICE)/cts.hash \
 	  --output $(SLICE)/cts.odb \
-	  $(addprefix --input ,$(SLICE)/place.odb $(SLICE)/place.sdc $(SLICE_CONFIG) $(SLICE_SDC) \
+	  $(addprefix --input ,$(SLICE)/place.odb $(SLICE)/place.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(SLICE_SDC) \
 	    $(FLOW_COMMON) $(CTS_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  -- flow/common/orfs.sh slc_slice cts
@@ -74,21 +75,21 @@ slc_slice-cts: slc_slice-place
 slc_slice-grt: slc_slice-cts
 	$(STAGE) --name $@ --stamp $(SLICE)/grt.hash \
 	  --output $(SLICE)/grt.odb \
-	  $(addprefix --input ,$(SLICE)/cts.odb $(SLICE)/cts.sdc $(SLICE_CONFIG) $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(SLICE)/cts.odb $(SLICE)/cts.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  -- flow/common/orfs.sh slc_slice grt
 
 slc_slice-route: slc_slice-grt
 	$(STAGE) --name $@ --stamp $(SLICE)/route.hash \
 	  --output $(SLICE)/route.odb \
-	  $(addprefix --input ,$(SLICE)/grt.odb $(SLICE)/grt.sdc $(SLICE_CONFIG) $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(SLICE)/grt.odb $(SLICE)/grt.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  -- flow/common/orfs.sh slc_slice route
 
 slc_slice-final: slc_slice-route
 	$(STAGE) --name $@ --stamp $(SLICE)/final.hash \
 	  --output $(SLICE)/final.odb --output $(SLICE)/final.gds --output $(SLICE)/final.v \
-	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_CONFIG) $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  -- flow/common/orfs.sh slc_slice final
 
@@ -121,6 +122,16 @@ slc_slice-report-final: slc_slice-final
 	  $(addprefix --input ,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE_SDC) flow/common/report_route.tcl \
 	    flow/common/report.sh flow/common/save_image.tcl scripts/count_vt.py) \
 	  -- flow/common/report.sh slc_slice final
+
+# Clock tree of the routed slice at each corner, from its extracted wires
+slc_slice-clock: slc_slice-final
+	@mkdir -p $(SLICE)/report/clock
+	for corner in slow typical fast; do \
+	  ODB=$(SLICE)/final.odb SPEF=$(SLICE)/final.spef SDC=constraints/slc_slice.func.sdc CORNER=$$corner \
+	    OUT=$(SLICE)/report/clock/$$corner.rpt openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(SLICE)/report/clock/$$corner.log 2>&1 || exit 1; \
+	  tail -n 12 $(SLICE)/report/clock/$$corner.rpt | grep -E '^registers|^clock-pin'; \
+	done
 
 # Constraints and taps of the placed slice against the sign-off limits
 slc_slice-early:

@@ -44,18 +44,6 @@ export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL = $(SLC_ROOT)/flow/scripts/post_place.tcl
 export MAX_ROUTING_LAYER = M6
 
-# Clock tree
-# BUFx12 leaves with small clusters keep the clock-pin slew at the slow corner
-# low enough for the 60 ps limit at typical. Levels are balanced across the
-# 46 clock gates: without that, gated registers were clocked 70 to 150 ps
-# after the free ones and hold repair ran out of buffers (RSZ-0060). The SRAM
-# clock pins are taken off before the tree and hung on it after.
-export PRE_CTS_TCL = $(SLC_ROOT)/flow/scripts/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
-  -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 40
-
-# Hold margin
-# 6 ps covers the 4 to 6 ps by which hold inside a block reads worse in flat
-# timing. With 10 ps, hold repair after global routing had 664 endpoints to
-# pad one buffer at a time, against 267 with 6.
-export HOLD_SLACK_MARGIN = 6
+# Clock tree and the repairs after it, in a file of their own so that a
+# change there reruns the flow from the tree on
+include $(SLICE_FLOW)/cts.mk
