@@ -143,6 +143,23 @@ include flow/slc_top/top.mk
 # Sign-off
 signoff: slc_slice-signoff
 
+# Scan shift through every chain of both levels, on the final netlists unless
+# told otherwise; a placed database (.odb) can stand in for either netlist
+SCAN_SLICE ?= build/slc_slice/final.v
+SCAN_TOP ?= build/slc_top/final.v
+
+.PHONY: scan-shift scan-shift-break
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py --slice $(SCAN_SLICE) --jobs $(NUM_CORES)
+	$(PYTHON) scripts/scan_shift.py --slice $(SCAN_SLICE) --top $(SCAN_TOP) --jobs $(NUM_CORES)
+
+# A copy of the slice with one SI moved must fail on that chain and pass the other
+scan-shift-break:
+	@mkdir -p build/scan
+	$(PYTHON) scripts/scan_shift.py --slice $(SCAN_SLICE) --break si --jobs $(NUM_CORES) > build/scan/break-si.log 2>&1; \
+	  status=$$?; cat build/scan/break-si.log; \
+	  test $$status -eq 1 && grep -q '^chain 0 .* forked after ' build/scan/break-si.log && grep -q '^chain 1 .* PASS$$' build/scan/break-si.log
+
 model:
 	$(MAKE) -C model/murphi
 

@@ -112,7 +112,33 @@ Power pins
 Scan
 ====
 
-There are nine chains. Chains 0 to 7 (``scan_in[7:0]``, ``scan_out[7:0]``) are in the core domain, each one slice chain followed by a segment of top flops. The first placed slice has chains of 3,506 and 3,507 flops, so a core chain holds about 3,900 flops. Chain 8 is the ring domain, about 600 flops, on ``ring_clk``. In ``shift`` mode ``test_mode`` is 1, both clocks run at 10 ns, ``scan_en`` selects shift, opens every clock gate and is timed, and the reset ports act directly on the flops. In functional use ``test_mode`` and ``scan_en`` must be tied to 0. Chain lengths will be given from the inserted netlist (planned).
+Scan is inserted after synthesis. Every flop becomes an ASAP7 ``SDFH`` scan flop except the eight flops of the reset synchronizers, because ASAP7 has no scan flop with an asynchronous reset. The chains are stitched by placement. An ``SDFH`` flop has only an inverted output, so every stage inverts and a chain with an odd number of flops returns its data inverted. No chain crosses between clocks, and there are no lockup latches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 14 16 32
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flops
+     - Contents
+   * - k = 0 to 7
+     - ``scan_in[k]`` to ``scan_out[k]``
+     - ``clk``
+     - 3,937 to 3,939
+     - chain k mod 2 of slice k / 2 (3,552 or 3,553 flops), then 385 or 386 flops of the top
+   * - 8
+     - ``scan_in[8]`` to ``scan_out[8]``
+     - ``ring_clk``
+     - 475
+     - the ring-domain flops of the top
+
+These lengths come from the placed netlists and can move by a few flops with each build. ``make scan-shift`` prints the length and polarity of every chain of the final netlists, and the test program should take them from there.
+
+To shift, set ``test_mode`` and ``scan_en`` to 1, run both clocks at 10 ns and release both resets. In test mode the reset synchronizers pass ``rst_n`` and ``ring_rst_n`` straight to the flops. Every clock gate (one per slice in the top and 46 in each slice) has its test enable on ``scan_en``, so every clock runs while ``scan_en`` is 1. A bit that ``scan_in[k]`` takes at one rising edge appears at ``scan_out[k]`` after the L-th edge, where L is the chain's length, and is inverted when L is odd. In functional use ``test_mode`` and ``scan_en`` must be tied to 0.
+
+``make scan-shift`` checks this on the final netlists of both levels. It traces every chain from the netlist through buffers, inverters and the slice instances. It fails on a broken or forked chain, on a scan flop that is on no chain, and on a chain that ends on the first stage of a synchronizer. It then shifts a random pattern, 64 cycles longer than the longest chain, into all chains at once in Verilator and compares each output with its input delayed by the chain's length. The cell models are built by Yosys from the TT Liberty, and the clock gate cells, which Yosys cannot read, get a small latch model in the script. ``make scan-shift-break`` moves one ``SI`` connection in a copy of the slice and must see that chain fail.
 
 Late change
 ===========

@@ -296,6 +296,16 @@ Clocks
 
 The two clocks are asynchronous. ``clk`` is gated at the top for each slice by one ``slc_clock_gate`` (power-down), and inside the pipes for the wide data registers (T register, write buffer entries, FIFO entries). Every gate is an ICG cell whose test enable is ``scan_en``.
 
+Slice clock tree
+----------------
+
+Inside a slice, 46 clock gates drive about 90% of the 7,105 flops, so the tree is mostly gated branches. The tree builder gives the gates their own tree from ``clk`` and builds one branch below each gate, then adds delay buffers ahead of the ungated registers. That left the branches up to 60 ps apart at the slow corner, and two things in the flow (``flow/scripts/post_cts.tcl``) finish the job:
+
+* A gated branch whose mean arrival is more than 12 ps ahead of the upper fifth of the branches gets one or two BUFx12 stages right after its gate. The registers of every branch then arrive within about 30 ps of each other.
+* The ten SRAMs are taken off the net before the tree is built. Each one then gets a buffer beside its pin edge, fed from the ungated tree through BUFx12 repeaters every 50 um, at the depth that clocks it about 120 ps ahead of the registers' mean at the slow corner. The SRAM inputs need 50 ps of hold at every corner and have over 190 ps of setup slack, while the tag read paths out of them bind, so the early clock helps both. The far macros of pipe 1 cannot be reached that early from the root and come out 40 to 80 ps ahead.
+
+Scan chains run clock group by clock group (``flow/scripts/scan_stitch.tcl``), so that neighbours in a chain share a branch. With chains stitched by location alone, hold repair after the tree added 9,466 buffers, 4,307 of them on scan inputs. With both changes it adds about 2,000. The figures of each run are in ``runs/``.
+
 The working configuration lives in the core domain only. A ring write crosses by a toggle handshake (the request level changes once per write and the acknowledge follows it), with the index and data held stable in ring-domain registers until the acknowledge, so only the request and acknowledge levels pass through ``slc_sync``. Ring reads are served from a copy that the core refreshes by a second handshake in the other direction, the core holding its snapshot stable. Each crossing takes about two synchronizer delays in each direction, so a write is applied about 15 ns after its frame and the copy catches up within about two refresh rounds (roughly 150 ns). The data paths of both crossings are bounded by a maximum delay of one core period.
 
 A write stays pending in the ring node until a snapshot taken after the core applied it has arrived. Reads of the register map are left unanswered until then, and a later write until the earlier handshake has finished. That gives read-after-write order for every register, and in particular a STATUS read after a WALK_CMD write always shows the core's answer to that command (STATUS[27:24] counts every WALK_CMD write that the core has taken, rejected ones included, because otherwise a STATUS read after a rejected command would never be answered).
