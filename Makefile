@@ -160,6 +160,11 @@ scan-shift-break:
 	  status=$$?; cat build/scan/break-si.log; \
 	  test $$status -eq 1 && grep -q '^chain 0 .* forked after ' build/scan/break-si.log && grep -q '^chain 1 .* PASS$$' build/scan/break-si.log
 
+# Proofs behind the false path from the slice's rst_n to its gated outputs
+.PHONY: reset-gate
+reset-gate:
+	$(PYTHON) formal/reset_gate/reset_gate.py --out build/reset_gate
+
 model:
 	$(MAKE) -C model/murphi
 

@@ -45,9 +45,13 @@ set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Reset gating of the handshake outputs
-# rst_n gates these outputs without a register, and no edge ever captures
-# that path: when rst_n rises the pipes' registers behind the gates are clear
-# (16 cycles of reset at least), so the outputs stay low, and in the cycle
-# rst_n falls every receiving register in slc_top is in reset by the same
-# synchronized reset.
+# rst_n gates these eight outputs without a register, and no edge captures a
+# change through the gate. The top keeps every slice clock open during reset,
+# and each slice edge with rst_n low clears the registers behind the gates,
+# so from the second edge of a reset they are 0 and stay 0 across the edge
+# at which rst_n rises. When rst_n falls, the top's registers that sample the
+# credit, flush_ack and parity_error outputs are reset by the same net at the
+# next edge, and res0_valid and res1_valid go straight to the top's result
+# ports, which drop with the core reset by design. make reset-gate proves
+# both halves.
 set_false_path -from [get_ports rst_n] -to [get_ports {res0_valid res1_valid p0_credit p1_credit p0_flush_ack p1_flush_ack p0_parity_error p1_parity_error}]

@@ -40,9 +40,5 @@ set_output_delay {*}$outside -max 600 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Reset gating of the handshake outputs
-# rst_n gates these outputs without a register, and no edge ever captures
-# that path: when rst_n rises the pipes' registers behind the gates are clear
-# (16 cycles of reset at least), so the outputs stay low, and in the cycle
-# rst_n falls every receiving register in slc_top is in reset by the same
-# synchronized reset.
-set_false_path -from [get_ports rst_n] -to [get_ports {res0_valid res1_valid p0_credit p1_credit p0_flush_ack p1_flush_ack p0_parity_error p1_parity_error}]
+# In shift mode scan_en can load ones behind the gates while rst_n is low, so
+# the path from rst_n through the gates is timed here like any other.
