@@ -429,7 +429,7 @@ Signal routing uses M2 to M6 inside the slice, and the slice's LEF obstructs M1 
 Top
 ---
 
-The four slices stand in one column, slice 0 to the north, 12 um apart. The top's own logic runs in a strip down the west side, where the clients enter, and a narrow strip on the east side holds the result port buffers.
+The four slices stand in one column, slice 0 to the north, 11.976 um apart. The top's own logic runs in a strip 48 um wide down the west side, where the clients enter, and a narrow strip on the east side holds the result port buffers. The top's floorplan script takes the slice outline from the slice's LEF, so the figures below follow the placed slice of 238.248 x 150.12 um.
 
 .. list-table::
    :header-rows: 1
@@ -437,26 +437,57 @@ The four slices stand in one column, slice 0 to the north, 12 um apart. The top'
 
    * - Dimension
      - um
-   * - West strip
-     - 25
+   * - West strip, die edge to the slices
+     - 48.384
    * - Slice width
-     - 222
+     - 238.248
    * - East strip for result port buffers
-     - 8
+     - 8.424
    * - Top width
-     - 255
-   * - Four slices, 4 x 139
-     - 556
-   * - Three channels, 3 x 12
-     - 36
-   * - North and south margins, 2 x 1.5
-     - 3
+     - 295.056
+   * - Four slices, 4 x 150.12
+     - 600.48
+   * - Three channels, 3 x 11.976
+     - 35.928
+   * - South and north margins
+     - 1.536 and 1.686
    * - Top height
-     - 595
+     - 639.63
+   * - Die area (um2)
+     - 188,727
 
-These dimensions use the planned slice of 222 x 139 um. The top's floorplan script takes the slice outline from its LEF, so with the placed slice of 237.3 x 149.6 um the top becomes about 270 x 637 um. The top has not been placed yet.
+The west strip's width comes from vertical wiring, not from cell area. Its 25,602 cells take about 3,700 um2 after placement, about an eighth of the strip. Every signal between the clients at the middle of the column and the slices, or between the configuration and the clients, runs north or south in the strip: the hashed requests of the four clients (4 x 66 bits, with their set and pipe fields), the configuration bus of 324 bits to every slice and the 260 mask bits into each client's hash, and the clients' own traffic between ports, queues and hash units. In the placed top a horizontal cut through the band of the client queues is crossed by about 1,300 nets (repeaters counted, run ``slc_top_place_2a``).
 
-The west strip's width comes from vertical wiring, not from cell area. Its cells (about 2,300 um2 for the planned 13,000 cells, with four queue macros of 234 um2 each) fill only about a quarter of its 14,900 um2. The 22,629 cells of the trial synthesis, at the same average size, come to about 4,000 um2, still under a third. It carries the hashed requests of four clients (about 320 wires) and the configuration bus of 324 bits down the whole height. M3, M5 and the two thirds of M7 that are not reserved give about 1,500 vertical tracks over 25 um, of which cells and the supply take about a third, so the 650 long wires use about two thirds of the rest. The queue macros (8.36 x 28 um) are mirrored so their pins face east, and they stand near the middle of the strip beside the client pins. The hash units sit beside them, the lane registers and arbiters of each slice beside that slice's west edge, and the walker, ring node and configuration at the north end.
+Across a strip W um wide, M3 (0.036 um pitch), M5 (0.048 um) and the two thirds of M7 (0.064 um) that are not reserved give about 59 vertical tracks per um. The global router keeps a quarter of them back for detailed routing, and the queue macros block M3 over 8.36 um of the band. The client band therefore has about 0.75 x (59 W - 232) tracks for the 1,300 crossing nets and for the local wiring of the client logic. At 25 um that is about 930 tracks, fewer than the crossing nets alone. The first placement with a 25 um strip (run ``slc_top_place_1``, slice outline of the plan) overflowed global routing by 258,288, 169,047 of it on M3, with vertical wires spilled over the slices. With the placed slice the runs gave:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 25 25 30
+
+   * - West strip (um)
+     - Usable tracks in the client band
+     - Global-route overflow
+     - Run
+   * - 40
+     - 1,600
+     - 10,011
+     - ``slc_top_place_2a``
+   * - 44
+     - 1,770
+     - 937
+     - ``slc_top_place_2c``
+   * - 48
+     - 1,950
+     - 421
+     - ``slc_top_place_2d``
+   * - 48, after the clock tree and 10,380 hold buffers
+     - 1,950
+     - 0
+     - ``slc_top_place_2``
+
+At 40 and 44 um the overflow lies in the client band, on M3 and M5. At 48 um three of the 421 are vertical; the other 418 are one net, the ``init_done`` output of slice 1, which leaves the slice on its east edge while its register stands in the west strip, so the router crossed the slice instead of going round it through a channel. The local wiring of the client band thus takes about 500 tracks, and 48 um is the narrowest strip tried that routes. It costs 14,900 um2 (8.6%) over a 25 um strip.
+
+The queue macros (8.36 x 28 um) are mirrored so that their pins face east, and they stand near the middle of the strip beside the client pins. The hash units sit beside them, and the walker, ring node and configuration at the north end. The lane registers of each pipe are placed beside their slice pins before global placement, with a register's width free between two for the field select in front of it. Timing-driven placement had pulled them to the middle of the column with the arbiters, which stay there because they close the grant loop with the client queues in one cycle. Placed at the slices they shortened the wiring by 2.8% but left the overflow as it was (run ``slc_top_place_2b``), because the select logic then carries the broadcast instead.
 
 The 8 um east strip holds one buffer for each of the 968 result port bits. The slices' east edges would otherwise block M1 to M6 at the die edge. The channels of 12 um between slices hold no logic, only wires and the supply.
 
@@ -480,7 +511,7 @@ The 8 um east strip holds one buffer for each of the 968 result port bits. The s
      - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
      - Over the west strip, on M5
 
-No top signal pin uses M7, so the reserved M7 tracks stay empty. Top signal routing uses M2 to M7, and over the slices only M7.
+No top signal pin uses M7, so the reserved M7 tracks stay empty. Top signal routing uses M2 to M7, and over the slices only M7. Until the routed slice's views exist, the top is built against an abstract written from the placed slice (its real outline and pins) and a Liberty view made from the slice's port budgets, so every timing figure through a slice is an estimate.
 
 Late change
 -----------

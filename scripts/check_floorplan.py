@@ -30,8 +30,8 @@ SLICE_UTILIZATION = (0.52, 0.05)
 SLICE_ASPECT = (1.6, 0.05)
 
 # top outline, in um
-TOP_DIE = ((255.0, 595.0), 0.02)
-WEST_STRIP = (25.0, 2.0)
+TOP_DIE = ((295.056, 639.63), 0.02)
+WEST_STRIP = (48.4, 2.0)
 EAST_STRIP = (8.0, 1.0)
 CHANNEL_MAX = 12.0
 

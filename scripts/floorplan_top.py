@@ -9,7 +9,9 @@ import sys
 from fractions import Fraction
 
 # strips and channels, in um
-WEST_STRIP = 25.0
+# The west strip is as wide as the vertical wiring past the client queues
+# needs, not the cells: at 44 um global routing still overflowed there.
+WEST_STRIP = 48.0
 EAST_STRIP = 8.0
 CHANNEL_MAX = 12.0
 EDGE_MIN = 1.5

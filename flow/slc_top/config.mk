@@ -31,6 +31,12 @@ export ADDITIONAL_LIBS += $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFOR
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(wildcard $(TOP_SLICE_DIR)/slc_slice_slow.lib) $(QUEUE_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TOP_SLICE_DIR)/slc_slice_fast.lib) $(QUEUE_LIB)
 
+# Clock insertion delay of the slice at SS, from its clock pin to the mean
+# arrival at its registers (ps). The slice's views count it into every arc,
+# and the top's tree feeds each slice that much ahead of the top's registers.
+# 450 is a placeholder until the routed slice views give the figure.
+export SLC_SLICE_INSERTION_PS = 450
+
 # Floorplan: outline, macros, pins and keep-outs from scripts/floorplan_top.py.
 # With the pins placed there, ORFS skips its own pin placement.
 -include $(TOP_BUILD)/floorplan/slc_top_floorplan.mk
@@ -51,6 +57,9 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # Placement
+# The lane registers are placed beside their slice pins before global
+# placement (place_lanes.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_lanes.tcl
 # Routability-driven placement counts the slices' blocked area as congestion:
 # it doubled the cells' inflated area over 14 rounds without a better
 # estimate, so the top relies on global routing for congestion instead.
@@ -61,3 +70,18 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+
+# Clock tree
+# As in the slice: BUFx12 leaves in clusters of at most 16 sinks and 40 um,
+# and the queue macros hung on the tree after it is built. The slices' gates
+# are taken off too and fed by spines of their own (post_cts.tcl).
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 40
+# The queue macros are clocked this much ahead of the registers' mean (slow
+# corner), which pays their 50 ps of input hold. Registers whose clock-pin
+# slew at the slow corner is over SLC_CLOCK_SLEW_PS get a buffer of their
+# own; the limit is 60 ps at typical.
+export SLC_MACRO_EARLY_PS = 100
+export SLC_CLOCK_SLEW_PS = 55

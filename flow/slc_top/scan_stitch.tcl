@@ -255,3 +255,10 @@ set start [scan_centre [[lindex [[$block findBTerm "scan_in\[8\]"] getBPins] 0] 
 set order [scan_fix_end [scan_tour $ring $start]]
 scan_out_join 8 [scan_thread $order [scan_in_net 8]]
 puts "scan_stitch: chain 8, [llength $order] ring flops"
+
+# lane registers free again for legalization and repair (place_lanes.tcl)
+if {[info exists ::slc_lane_registers]} {
+  foreach register $::slc_lane_registers {
+    $register setPlacementStatus PLACED
+  }
+}

@@ -13,13 +13,16 @@ TOP_CONFIG := flow/slc_top/config.mk
 TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 export SLC_TOP_RTL = $(abspath $(TOP_RTL))
 TOP_SDC := constraints/slc_top.func.sdc constraints/slc_top.shift.sdc flow/slc_top/flow.sdc
-TOP_LAYOUT := scripts/floorplan_top.py flow/slc_top/make_tracks.tcl flow/slc_top/pdn.tcl flow/slc_top/reserve_m7.tcl \
+TOP_LAYOUT := scripts/floorplan_top.py flow/slc_top/make_tracks.tcl flow/slc_top/pdn.tcl flow/slc_top/reserve_m7.tcl flow/slc_top/place_lanes.tcl \
   flow/slc_top/scan_replace.tcl flow/slc_top/scan_stitch.tcl flow/slc_top/place_repair.tcl
 SLICE_VIEWS ?= build/slc_slice/views
 export SLC_SLICE_VIEWS = $(abspath $(SLICE_VIEWS))
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/slc_slice.lef $(SLICE_VIEWS)/slc_slice_slow.lib $(SLICE_VIEWS)/slc_slice_fast.lib
+TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+  flow/scripts/clock_groups.tcl
 
-.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-early slc_top-check slc_top-report slc_top-flat-timing
+.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-early slc_top-check \
+  slc_top-report slc_top-flat-timing
 
 # The netlist alone, which needs no slice views
 slc_top-netlist:
@@ -53,6 +56,20 @@ slc_top-place: slc_top-floorplan
 	  $(addprefix --input ,$(TOP)/floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_LAYOUT) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  -- flow/common/orfs.sh slc_top place
+
+slc_top-cts: slc_top-place
+	$(STAGE) --name $@ --stamp $(TOP)/cts.hash \
+	  --output $(TOP)/cts.odb \
+	  $(addprefix --input ,$(TOP)/place.odb $(TOP)/place.sdc $(TOP_CONFIG) $(TOP_SDC) $(TOP_CTS) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  -- flow/common/orfs.sh slc_top cts
+
+slc_top-grt: slc_top-cts
+	$(STAGE) --name $@ --stamp $(TOP)/grt.hash \
+	  --output $(TOP)/grt.odb \
+	  $(addprefix --input ,$(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  -- flow/common/orfs.sh slc_top grt
 
 # Constraints and taps before routing, on the synthesized netlist
 slc_top-early: slc_top-netlist
