@@ -89,7 +89,7 @@ slc_slice-route: slc_slice-grt
 slc_slice-final: slc_slice-route
 	$(STAGE) --name $@ --stamp $(SLICE)/final.hash \
 	  --output $(SLICE)/final.odb --output $(SLICE)/final.gds --output $(SLICE)/final.v \
-	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  -- flow/common/orfs.sh slc_slice final
 

@@ -23,6 +23,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after the first placement"
 
+# Pipe 0 takes the even sets (set bit 0 picks the pipe), so bit 0 of its
+# result's set field is always 0. Both result links keep the same format.
+[[allow]]
+what = "constant_output"
+names = ["res0_set[0]"]
+reason = "pipe 0 serves only even sets, so set bit 0 of its results is 0 by construction"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]

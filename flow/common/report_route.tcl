@@ -30,7 +30,6 @@ set clocks [open $out/clock.rpt w]
 close $clocks
 foreach corner {slow fast} {
   report_clock_skew -setup -corner $corner -digits 1 >> $out/clock.rpt
-  report_clock_latency -corner $corner -digits 1 >> $out/clock.rpt
 }
 report_design_area
 write_verilog $out/final.v

@@ -238,16 +238,21 @@ dict for {macro_name iterms} $macro_pins {
     error "post_cts: no buffered net above [$nearest getName]"
   }
 
-  # The macro's buffer, just outside its pin edge
+  # The macro's buffer, 5 um outside its pin edge and 3 um inside its top
+  # and bottom. At the row ends beside a macro the M1 rails are short and
+  # far from a strap, and a buffer placed there dropped 11.7 mV (1.7%).
   set macro_net [odb::dbNet_create $block "macro_clkbuf_${index}_clk"]
   $macro_net setSigType CLOCK
   set macro_buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$index"]
   [$macro_buffer findITerm Y] connect $macro_net
   set box [$macro getBBox]
+  set clearance [expr {5 * $dbu}]
+  set inset [expr {3 * $dbu}]
+  set buffer_y [expr {min(max($pin_y, [$box yMin] + $inset), [$box yMax] - $inset)}]
   if {$pin_x - [$box xMin] < [$box xMax] - $pin_x} {
-    place_beside $macro_buffer [expr {[$box xMin] - 2 * [$buffer_master getWidth]}] $pin_y
+    place_beside $macro_buffer [expr {[$box xMin] - $clearance - [$buffer_master getWidth]}] $buffer_y
   } else {
-    place_beside $macro_buffer [expr {[$box xMax] + [$buffer_master getWidth]}] $pin_y
+    place_beside $macro_buffer [expr {[$box xMax] + $clearance}] $buffer_y
   }
   foreach iterm $iterms {
     $iterm connect $macro_net

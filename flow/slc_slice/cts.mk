@@ -17,8 +17,15 @@ export SLC_MACRO_EARLY_PS = 120
 # of their own (post_cts.tcl); the limit is 60 ps at typical.
 export SLC_CLOCK_SLEW_PS = 55
 
+# Setup margin
+# Setup read 10 to 16 ps worse after detailed routing than at global route
+# (run slc_slice_route_2), so repair after the tree and after global routing
+# keeps 10 ps in hand.
+export SETUP_SLACK_MARGIN = 10
+
 # Hold margin
-# 6 ps covers the 4 to 6 ps by which hold inside a block reads worse in flat
-# timing. With 10 ps, hold repair after global routing had 664 endpoints to
-# pad one buffer at a time, against 267 with 6.
-export HOLD_SLACK_MARGIN = 6
+# Hold read up to 18 ps worse after detailed routing than at global route,
+# on the tag macro inputs of pipe 1 (run slc_slice_route_2), so repair keeps
+# 15 ps in hand. That also covers the 4 to 6 ps by which hold inside a block
+# reads worse in flat timing.
+export HOLD_SLACK_MARGIN = 15
