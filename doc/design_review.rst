@@ -2,7 +2,7 @@
 Bakewell-SLC design review
 ===========================
 
-The plan was reviewed against the requirements in independent passes that had no part in writing it. Each finding below was shown with a concrete failing case, and the plan in *Bakewell-SLC specification* holds the fix. DR rows come from the first review of the plan, RV2 rows from a second one, and RTL rows from faults found in the RTL against the plan. Tests are runs of the top-level testbench (``+test=...``). P and W numbers are the counterexamples of the pipe and walk models in *Bakewell-SLC Murphi models*, each of which is also a directed bench case. Floorplan findings are covered by the floorplan check (``scripts/check_floorplan.py``) and the placement runs.
+The plan was reviewed against the requirements in independent passes that had no part in writing it. Each finding below was shown with a concrete failing case, and the plan in *Bakewell-SLC specification* holds the fix. DR rows come from the first review of the plan, RV2 rows from a second one, RV3 rows from the review of the widened top floorplan, and RTL rows from faults found in the RTL against the plan. Tests are runs of the top-level testbench (``+test=...``). P and W numbers are the counterexamples of the pipe and walk models in *Bakewell-SLC Murphi models*, each of which is also a directed bench case. Floorplan findings are covered by the floorplan check (``scripts/check_floorplan.py``) and the placement runs.
 
 .. list-table::
    :header-rows: 1
@@ -113,5 +113,45 @@ The plan was reviewed against the requirements in independent passes that had no
      - serious
      - Register the macro access in its own stage M, which drives the tag and PLRU macro pins from flops. The write buffer grows to 7 entries and the result FIFO to 5 slots for the added lookup in flight.
      - ``+test=latency`` (``FIGURE latency_cycles``)
+   * - RV3-1
+     - The widened top (48 um strip, slices fed through spines of their own, delay buffers in the top's trunk) had no top clock tree in the plan: no slice insertion delay at either corner, no balancing corner and no skew limit between top and slice registers, so port budgets from the mean arrival could not be applied.
+     - serious
+     - Top clock tree subsection added with the routed slice's insertion delay at each corner. The skew limit between levels and the balancing corner are still open.
+     - run ``slc_top_cts_2``; flat timing (not run yet)
+   * - RV3-2
+     - With the top's registers on their own delayed trunk, a path between levels shares only the root. With 320 to 425 ps of unshared latency at SS, 5% early and late derates cost 32 to 43 ps, so slice 3's ``p*_credit`` into the top's credit counter misses by 2 ps in flat timing with both levels at their budgets.
+     - serious
+     - Open: feed the top registers next to each slice from that slice's spine ahead of its gate, and take the derate on the unshared part out of the split.
+     - flat timing (not run yet)
+   * - RV3-3
+     - Lane registers beside the slice pins make lane to input FIFO the shortest path of the design, with no hold budget at the slice inputs. The top added 10,380 hold buffers (2.9 per flop, against 0.28 in the slice).
+     - moderate
+     - Open: minimum input delays at the slice inputs, a trunk balanced at FF, and a breakdown of the hold buffers by endpoint.
+     - run ``slc_top_cts_2``
+   * - RV3-4
+     - The slice pitch of 162.096 um is 2,532.75 M6 pitches and 600.36 rows, so the M6 supply pins of slices 1 to 3 sit off the top's M6 tracks by 0.048, 0.032 and 0.016 um, and the channels are not row multiples.
+     - moderate
+     - Open: a channel that makes the pitch a multiple of 0.192 um (11.928 um).
+     - floorplan check (not yet an item)
+   * - RV3-5
+     - ``init_done`` leaves the slice on its east edge while its register stands in the west strip, and the router crossed the slice with it (418 of 421 overflow at 48 um). The edges of ``idle`` and the pulse outputs were not stated.
+     - moderate
+     - Open: every top-bound slice output on the west edge, held by the floorplan check.
+     - run ``slc_top_place_2d``
+   * - RV3-6
+     - The configuration wire was given as up to 560 um from the old die. On the new die it is up to about 680 um, 0.55 ns at 0.80 ps/um, which leaves 0.08 ns of the 0.75 ns budget before the derate on unshared clocks.
+     - moderate
+     - Wire length restated in the port budget table. Open: the configuration registers move toward the middle of the strip, since the wire alone takes more than the top's 0.50 ns.
+     - flat timing (not run yet)
+   * - RV3-7
+     - The IR budget counted only the slice feed. The drop along the 0.032 um M7 straps to the chip's feed points, the queue macros under one strap, and the 1% share at 0.63 V (6.3 mV) were not counted.
+     - minor
+     - Open: rows for the strip and the M7 straps, and the feed spacing in the integration notes.
+     - ``signoff`` ir at the top (not run yet)
+   * - RV3-8
+     - The plan gave the slice die as 237.3 x 149.6 um where the top uses 238.248 x 150.12 um from the slice LEF, and 7,013 flops where the clock tree counts 7,105.
+     - minor
+     - Figures brought into line with the slice LEF and the current netlist.
+     - check of the documents
 
 Both Murphi models end without error, as *Bakewell-SLC Murphi models* records. Bench results will be recorded with the runs.

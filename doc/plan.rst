@@ -38,7 +38,7 @@ The block is one top level, ``slc_top``, that holds four copies of one hardened 
 
 ``WAYS`` sets the size. Each way is 4 slices x 512 sets x 128 bytes = 256 KB, so 16 ways give the 4 MB cache. A pipe has ``WAYS`` / 4 tag macros, because a 128-bit macro word holds four 32-bit entries. Throughput and latency do not depend on it.
 
-The trial synthesis figures count standard cells without the macros. The slice's come from the synthesis of commit 4888c01 for run ``slc_slice_place_1`` in ``runs/`` (35,488 cells with its ten macros). It has 7,013 flops and 46 clock gates, and its cells take about 4,900 um2 beside 11,798 um2 of macros. The top's figure comes from its first trial synthesis, which has no run record yet, and includes 3,566 flops and 4 clock gates. So the block comes to 4 x 35,478 + 22,629 = 164,541 cells, about 77% over the estimate of 93,000. The slice is under its ceiling of 40,000 cells and the top's own logic under its ceiling of 26,000.
+The trial synthesis figures count standard cells without the macros. The slice's come from the synthesis of commit 4888c01 for run ``slc_slice_place_1`` in ``runs/`` (35,488 cells with its ten macros). It has 7,013 flops and 46 clock gates (7,105 flops in the current RTL, digest 36794b217bac), and its cells take about 4,900 um2 beside 11,798 um2 of macros. The top's figure comes from its first trial synthesis, which has no run record yet, and includes 3,566 flops and 4 clock gates. So the block comes to 4 x 35,478 + 22,629 = 164,541 cells, about 77% over the estimate of 93,000. The slice is under its ceiling of 40,000 cells and the top's own logic under its ceiling of 26,000.
 
 The requirements accept 12 to 20 ways after trial synthesis, and we were to take the value nearest 93,000. None comes near it. Even if every cell of the slice scaled with ``WAYS``, which overstates the saving because the FIFOs, the request fields and the top do not, 12 ways would give 4 x 0.75 x 35,478 + 22,629 = 129,063 cells, still 39% over. So ``WAYS`` stays 16 and the cache keeps its 4 MB.
 
@@ -306,6 +306,13 @@ Inside a slice, 46 clock gates drive about 90% of the 7,105 flops, so the tree i
 
 Scan chains run clock group by clock group (``flow/scripts/scan_stitch.tcl``), so that neighbours in a chain share a branch. With chains stitched by location alone, hold repair after the tree added 9,466 buffers, 4,307 of them on scan inputs. With both changes it adds about 2,000. The figures of each run are in ``runs/``.
 
+Top clock tree
+--------------
+
+The routed slice (run ``slc_slice_route_2e``) clocks its registers at a mean of 396.6 ps after its ``clk`` pin at the slow corner (361.4 to 419.8), 292.1 ps at typical and 234.6 ps at the fast corner. Its Liberty views count that insertion into every arc, because they are written from the routed slice with propagated clocks.
+
+The slice's insertion is longer than the top's own tree, so the top cannot hang the slices on its tree at any depth. Each slice's ``slc_clock_gate`` stands beside the slice's clock pin instead and is fed from the root through a buffered spine of its own, and the four slice pins are levelled within about 10 ps. The top's own registers get delay buffers in their trunk until their mean arrival matches the slices' registers (751 and 752 ps at the slow corner in run ``slc_top_cts_2``, with a stand-in slice of 450 ps). The queue macros are clocked about 100 ps ahead of the top's registers, as the SRAMs are in the slice. Paths between the levels then share only the root, so their derate acts on nearly the whole latency on both sides. The skew limit between top and slice registers and the corner at which the trunk is balanced are still open (see the review table), and flat timing across the levels has not been run.
+
 The working configuration lives in the core domain only. A ring write crosses by a toggle handshake (the request level changes once per write and the acknowledge follows it), with the index and data held stable in ring-domain registers until the acknowledge, so only the request and acknowledge levels pass through ``slc_sync``. Ring reads are served from a copy that the core refreshes by a second handshake in the other direction, the core holding its snapshot stable. Each crossing takes about two synchronizer delays in each direction, so a write is applied about 15 ns after its frame and the copy catches up within about two refresh rounds (roughly 150 ns). The data paths of both crossings are bounded by a maximum delay of one core period.
 
 A write stays pending in the ring node until a snapshot taken after the core applied it has arrived. Reads of the register map are left unanswered until then, and a later write until the earlier handshake has finished. That gives read-after-write order for every register, and in particular a STATUS read after a WALK_CMD write always shows the core's answer to that command (STATUS[27:24] counts every WALK_CMD write that the core has taken, rejected ones included, because otherwise a STATUS read after a rejected command would never be answered).
@@ -391,7 +398,7 @@ Slice
      - 
      - 15,974
 
-At 52% utilization the core needs 15,974 / 0.52 = 30,720 um2. With an aspect of 1.6:1 that is 221.7 x 138.6 um, which we planned as 222 x 139 um (30,858 um2, 51.8%, 1.60:1). Trial synthesis gave about 4,900 um2 of logic where this table counts 4,200 um2 of cells in all, so the floorplan script made the core 235.1 x 147.4 um (1.595:1) in a die of 237.3 x 149.6 um. Run ``slc_slice_place_1`` placed 37,347 cells in it at 51% utilization, with 16.8% of them SLVT.
+At 52% utilization the core needs 15,974 / 0.52 = 30,720 um2. With an aspect of 1.6:1 that is 221.7 x 138.6 um, which we planned as 222 x 139 um (30,858 um2, 51.8%, 1.60:1). Trial synthesis gave about 4,900 um2 of logic where this table counts 4,200 um2 of cells in all, so the floorplan script made the core 235.1 x 147.4 um (1.595:1) in a die of 237.3 x 149.6 um. The current RTL synthesizes a little larger, and the script now makes the die 238.248 x 150.12 um, the outline that the top uses. Run ``slc_slice_place_1`` placed 37,347 cells in it at 51% utilization, with 16.8% of them SLVT.
 
 The macros stay unrotated, because their pins lie on the west edge on M4, and they obstruct M1 to M4. The eight tag macros stand in one row along the north edge, 84 um tall, pipe 0 to the west and pipe 1 to the east. Each pipe's four macros form two facing pairs: a mirrored macro (pins east), a compare channel, and a normal macro (pins west). The channel holds the T register and the compares of those two macros' words, and the match bits go south to the decision logic. Every macro has a keep-out of whole sites and rows (1.512 um beside it, 1.62 um above and below), and the backs of neighbouring pairs touch at two keep-outs. The placed row:
 
@@ -648,7 +655,7 @@ A path between a top register and a slice register is split at the slice pin. Th
    * - ``cfg_*``
      - 0.75
      - 0.50
-     - Configuration registers at the north end of the west strip drive up to 560 um of repeated wire to slice 3 (about 0.45 at the slow corner). The slice registers every ``cfg_*`` bit at its pin, so 0.50 is ample
+     - Configuration registers at the north end of the west strip drive up to about 680 um of repeated wire to slice 3 on the widened die (about 0.55 at the slow corner), which is more than the 0.50 the top keeps. The registers must move toward the middle of the strip before the top closes (open, see the review table)
 
 Every input is driven by ``BUFx4_ASAP7_75t_R`` in the slice's constraints and every output is loaded with 5 fF. These budgets hold in both modes.
 

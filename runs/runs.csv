@@ -19,7 +19,7 @@ slc_slice_place_2,slc_slice,place,066117d,32.7,0.0,,0,,6068,38290,scan chains by
 slc_slice_route_2b,slc_slice,cts,uncommitted,,,-49.7,,,,,SRAMs fed by one buffer from clk_regs came out at 387 to 408 ps (target 266); stopped in hold repair
 slc_slice_route_2c,slc_slice,cts,uncommitted,,,,,,,,two buffers a macro tried level by level; 30 s an estimate; stopped for being slow
 slc_slice_route_2d,slc_slice,cts,uncommitted,0.3,0.0,5.1,,,,,gated branches balanced (24 BUFx12); SRAMs through 50 um repeaters; 1989 hold buffers
-slc_slice_route_2e,slc_slice,grt,066117d,0.5,0.0,6.0,0,,,,port net as last feed level; 1946 hold buffers after the tree and 98 after global route; 29.9% routing usage
+slc_slice_route_2e,slc_slice,grt,uncommitted,0.5,0.0,6.0,0,,,,port net as last feed level; 1946 hold buffers after the tree and 98 after global route; 29.9% routing usage
 slc_top_place_2a,slc_top,place,uncommitted,-0.3,-0.3,,10011,,,,40 um west strip against the placed slice outline and pins (stand-in views); vertical overflow in the client band
 slc_top_place_2b,slc_top,place,uncommitted,1.7,0.0,,10040,,,,lane registers placed beside their slice pins; wire -2.8% and overflow unchanged
 slc_top_place_2c,slc_top,place,uncommitted,-35.7,-35.7,,937,,,,44 um west strip; overflow in the client band
@@ -28,3 +28,5 @@ slc_top_place_2e,slc_top,cts,uncommitted,,,-58846.9,,,,,hold repair hit a scan_e
 slc_top_place_2,slc_top,place,uncommitted,-0.6,-0.6,,0,,3700,25602,48 um strip; trial global route after the tree 0 overflow; stand-in slice views
 slc_top_cts_2,slc_top,cts,uncommitted,-73.8,,-76.7,,,,,slice spines levelled and 16 trunk delay buffers (top 751 ps and slice registers 752 ps); 10380 hold buffers; stand-in slice insertion 450 ps
 slc_top_grt_2,slc_top,grt,uncommitted,,,,0,,,,first global route 0 overflow (771434 um); incremental route after repair_design stopped after 50 min
+slc_slice_route_2e_final,slc_slice,final,uncommitted,-9.3,-26.7,-12.1,0,72,6385,,first whole sign-off run: setup 5 endpoints; hold 43 at pipe 1 tag macro 3; IR 1.68% at the SRAM clock buffers; V1.S.3 in 77 of 384 windows
+slc_slice_route_2_eco,slc_slice,eco,uncommitted,-15.8,-134.3,-12.1,,,,,ECO on the routed database: incremental global route wrote guides for every net; detailed route broke 4473 nets and crashed
