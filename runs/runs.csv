@@ -30,3 +30,4 @@ slc_top_cts_2,slc_top,cts,uncommitted,-73.8,,-76.7,,,,,slice spines levelled and
 slc_top_grt_2,slc_top,grt,uncommitted,,,,0,,,,first global route 0 overflow (771434 um); incremental route after repair_design stopped after 50 min
 slc_slice_route_2e_final,slc_slice,final,uncommitted,-9.3,-26.7,-12.1,0,72,6385,,first whole sign-off run: setup 5 endpoints; hold 43 at pipe 1 tag macro 3; IR 1.68% at the SRAM clock buffers; V1.S.3 in 77 of 384 windows
 slc_slice_route_2_eco,slc_slice,eco,uncommitted,-15.8,-134.3,-12.1,,,,,ECO on the routed database: incremental global route wrote guides for every net; detailed route broke 4473 nets and crashed
+slc_slice_route_2g,slc_slice,final,9d55e7b,-1.9,-4.1,-30.5,0,72,6606,44860,whole sign-off: setup 3 endpoints; hold 8 scan inputs of ungated config registers; IR 0.84%; clock slew 49.5 ps; 4430 hold buffers after the tree at 15 ps margin

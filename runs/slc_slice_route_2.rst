@@ -158,3 +158,19 @@ global route wrote guides for all 491,611 pieces of every net, the detailed
 router then broke the connectivity of 4,473 nets and stopped with a
 segmentation fault. The ECO stage was taken out of the flow, and the margins
 above were put in its place.
+
+Run 2g: margins in place of the ECO
+-----------------------------------
+
+With 10 ps of setup and 15 ps of hold kept in hand, hold repair after the
+tree added 4,430 buffers. The routed slice then passed IR drop (0.84% on
+VSS, 0.73% on VDD) and clock-pin slew (49.5 ps at typical), and missed::
+
+   fail setup/func/SS: -0.0019 ns, u_pipe1.u_compare.update_way[9] to u_pipe1.u_result_fifo.out_fields[55]; 3 endpoints
+   fail hold/func/FF: -0.030527 ns, set_mask[46]$_DFF_P_/QN to set_mask[15]$_DFF_P_/SI; 8 endpoints
+   fail slew/func/SS: 19 pins over; worst place10597/A 0.3677 ns (at most 0.32)
+   fail rule/V1.S.3: 72 markers, as in run 2e
+
+The hold misses are scan inputs between ungated configuration registers,
+whose branch spread to 88 ps after routing. Not done: a fix for these, the
+V1.S.3 markers, and the top on the routed slice's views.
