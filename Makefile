@@ -14,7 +14,8 @@ STAGE := $(PYTHON) flow/common/stage.py
 export DONT_USE_SYNTH := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 export DONT_USE_LAYOUT := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4* DFFL* DFFASRHQN*
 
-FLOW_COMMON := flow/common/asap7.mk flow/common/orfs.sh flow/common/stage.py flow/common/synth_stat.py
+# orfs.sh counts for a stage only by its own branch (--input-section).
+FLOW_COMMON := flow/common/asap7.mk flow/common/stage.py flow/common/synth_stat.py
 SYNTH_SCRIPTS := flow/scripts/synth.tcl
 LAYOUT_SCRIPTS := flow/scripts/scan_swap.tcl flow/scripts/scan_stitch.tcl flow/scripts/post_place.tcl
 CTS_SCRIPTS := flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl flow/scripts/clock_groups.tcl
@@ -32,7 +33,7 @@ SLICE_SDC := constraints/slc_slice.func.sdc constraints/slc_slice.shift.sdc flow
 SLICE_FLOORPLAN := scripts/floorplan_slice.py flow/slc_slice/pdn.tcl
 
 .PHONY: slc_slice-synth slc_slice-floorplan slc_slice-place slc_slice-cts slc_slice-grt slc_slice-route \
-  slc_slice-final slc_slice-views slc_slice-report slc_slice-report-final slc_slice-clock slc_slice-early slc_slice-signoff
+  slc_slice-eco slc_slice-final slc_slice-views slc_slice-report slc_slice-report-final slc_slice-clock slc_slice-early slc_slice-signoff
 synth: slc_slice-synth
 floorplan: slc_slice-floorplan
 place: slc_slice-place
@@ -46,6 +47,7 @@ slc_slice-synth:
 	  --output $(SLICE)/synth.odb --output $(SLICE)/synth.v \
 	  $(addprefix --input ,$(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_COMMON) $(SYNTH_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_SYNTH)" \
+	  --input-section flow/common/orfs.sh:synth \
 	  -- flow/common/orfs.sh slc_slice synth
 
 slc_slice-floorplan: slc_slice-synth
@@ -54,6 +56,7 @@ slc_slice-floorplan: slc_slice-synth
 	  $(addprefix --input ,$(SLICE)/synth.odb $(SLICE)/synth_stat.json $(SLICE_CONFIG) $(SLICE_SDC) \
 	    $(SLICE_FLOORPLAN) $(FLOW_COMMON) $(LAYOUT_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:floorplan \
 	  -- sh -c '$(PYTHON) scripts/floorplan_slice.py --out $(SLICE)/floorplan --synth-stat $(SLICE)/synth_stat.json && flow/common/orfs.sh slc_slice floorplan'
 
 slc_slice-place: slc_slice-floorplan
@@ -62,6 +65,7 @@ slc_slice-place: slc_slice-floorplan
 	  $(addprefix --input ,$(SLICE)/floorplan.odb $(SLICE)/floorplan/pins.tcl $(SLICE_CONFIG) $(SLICE_SDC) \
 	    $(FLOW_COMMON) $(LAYOUT_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:place \
 	  -- flow/common/orfs.sh slc_slice place
 
 slc_slice-cts: slc_slice-place
@@ -70,6 +74,7 @@ slc_slice-cts: slc_slice-place
 	  $(addprefix --input ,$(SLICE)/place.odb $(SLICE)/place.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(SLICE_SDC) \
 	    $(FLOW_COMMON) $(CTS_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:cts \
 	  -- flow/common/orfs.sh slc_slice cts
 
 slc_slice-grt: slc_slice-cts
@@ -77,6 +82,7 @@ slc_slice-grt: slc_slice-cts
 	  --output $(SLICE)/grt.odb \
 	  $(addprefix --input ,$(SLICE)/cts.odb $(SLICE)/cts.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:grt \
 	  -- flow/common/orfs.sh slc_slice grt
 
 slc_slice-route: slc_slice-grt
@@ -84,14 +90,26 @@ slc_slice-route: slc_slice-grt
 	  --output $(SLICE)/route.odb \
 	  $(addprefix --input ,$(SLICE)/grt.odb $(SLICE)/grt.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:route \
 	  -- flow/common/orfs.sh slc_slice route
 
-slc_slice-final: slc_slice-route
+# Timing and slew repair on the routed slice, rerouting only what it changes
+slc_slice-eco: slc_slice-route
+	$(STAGE) --name $@ --stamp $(SLICE)/eco.hash \
+	  --output $(SLICE)/eco.odb --output $(SLICE)/eco.sdc \
+	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE)/route.guide $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) \
+	    $(FLOW_COMMON) flow/scripts/eco.tcl) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:eco \
+	  -- flow/common/orfs.sh slc_slice eco
+
+slc_slice-final: slc_slice-eco
 	$(STAGE) --name $@ --stamp $(SLICE)/final.hash \
 	  --output $(SLICE)/final.odb --output $(SLICE)/final.gds --output $(SLICE)/final.v \
-	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE_CONFIG) $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(SLICE)/eco.odb $(SLICE)/eco.sdc $(SLICE_CONFIG) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
-	  -- flow/common/orfs.sh slc_slice final
+	  --input-section flow/common/orfs.sh:final \
+	  -- env SLC_FINAL_FROM=eco flow/common/orfs.sh slc_slice final
 
 # Hand-off views for slc_top, timed from an SDC without the port driver:
 # write_timing_model would count the driving cell into every arc.
@@ -103,6 +121,7 @@ slc_slice-views: slc_slice-final
 	  $(addprefix --output ,$(addprefix $(SLICE_VIEWS)/slc_slice,.lef _slow.lib _fast.lib _typical.lib .gds .v)) \
 	  $(addprefix --input ,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE)/final.gds $(SLICE)/final.v \
 	    $(SLICE)/views.sdc $(SLICE_CONFIG) $(FLOW_COMMON) flow/scripts/write_views.tcl) \
+	  --input-section flow/common/orfs.sh:views \
 	  -- flow/common/orfs.sh slc_slice views
 
 slc_slice-signoff: slc_slice-final
@@ -141,7 +160,23 @@ slc_slice-early:
 include flow/slc_top/top.mk
 
 # Sign-off
-signoff: slc_slice-signoff
+# Both levels from a clean checkout to GDS and the command's whole run, then
+# the targets that the command does not measure. The top is built on the
+# slice's views, so they come first (make runs the list in order).
+.PHONY: checks
+signoff: slc_slice-views slc_slice-signoff slc_top-signoff
+	$(MAKE) --no-print-directory checks
+
+checks:
+	$(PYTHON) scripts/check_floorplan.py --level slc_slice --odb $(SLICE)/place.odb
+	$(PYTHON) scripts/check_floorplan.py --level slc_top --odb $(TOP)/place.odb
+	$(PYTHON) scripts/count_vt.py $(SLICE)/final.v
+	$(PYTHON) scripts/count_vt.py $(TOP)/final.v
+	$(PYTHON) scripts/check_ir_split.py
+	$(MAKE) --no-print-directory slc_slice-clock
+	scripts/fourstate.sh
+	$(MAKE) --no-print-directory scan-shift
+	$(MAKE) --no-print-directory slc_top-flat-timing
 
 # Scan shift through every chain of both levels, on the final netlists unless
 # told otherwise; a placed database (.odb) can stand in for either netlist

@@ -86,3 +86,15 @@ set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ring_registe
 # between the domains.
 set_false_path -hold -from $ring_registers -to $core_registers
 set_false_path -hold -from $core_registers -to $ring_registers
+
+# reset gating inside the slices
+# Each slice's rst_n gates its result valids and its credit, flush_ack and
+# parity_error outputs without a register, and the slice's own constraints cut
+# those arcs. The same arcs are cut here, for the reason given there: the
+# gated outputs are already 0 from the second edge of a reset and stay 0 as
+# it ends, and when rst_n falls the top's result ports and the registers that
+# sample the other outputs drop with the same reset (make reset-gate proves
+# both halves on the slice).
+set slice_reset_pins [get_pins {u_slice*/rst_n}]
+set slice_gated_pins [get_pins {u_slice*/res0_valid u_slice*/res1_valid u_slice*/p*_credit u_slice*/p*_flush_ack u_slice*/p*_parity_error}]
+set_false_path -through $slice_reset_pins -through $slice_gated_pins

@@ -81,3 +81,12 @@ set_max_delay 1250 -ignore_clock_latency -from $core_registers -to $ring_registe
 # between the domains.
 set_false_path -hold -from $ring_registers -to $core_registers
 set_false_path -hold -from $core_registers -to $ring_registers
+
+# ring reset into the core domain
+# Through the synchronizer bypass, ring_rst_n also reaches the core's copy of
+# the ring reset and the core ends of the ring handshakes. The tester drives it
+# in step with ring_clk and holds it over many core cycles, so into the core
+# it crosses like the ring's data, with a bound of one core period and no
+# hold or removal relation.
+set_max_delay 1250 -ignore_clock_latency -from [get_ports ring_rst_n] -to $core_registers
+set_false_path -hold -from [get_ports ring_rst_n] -to $core_registers

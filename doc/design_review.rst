@@ -131,8 +131,8 @@ The plan was reviewed against the requirements in independent passes that had no
    * - RV3-4
      - The slice pitch of 162.096 um is 2,532.75 M6 pitches and 600.36 rows, so the M6 supply pins of slices 1 to 3 sit off the top's M6 tracks by 0.048, 0.032 and 0.016 um, and the channels are not row multiples.
      - moderate
-     - Open: a channel that makes the pitch a multiple of 0.192 um (11.928 um).
-     - floorplan check (not yet an item)
+     - Channel of 11.928 um, which makes the pitch 162.048 um, a multiple of 0.192 um. The row offset between copies stays, since rows are cut around each slice's halo.
+     - floorplan check (slice pitch item, which fails on the former pitch)
    * - RV3-5
      - ``init_done`` leaves the slice on its east edge while its register stands in the west strip, and the router crossed the slice with it (418 of 421 overflow at 48 um). The edges of ``idle`` and the pulse outputs were not stated.
      - moderate

@@ -309,9 +309,11 @@ Scan chains run clock group by clock group (``flow/scripts/scan_stitch.tcl``), s
 Top clock tree
 --------------
 
-The routed slice (run ``slc_slice_route_2e``) clocks its registers at a mean of 396.6 ps after its ``clk`` pin at the slow corner (361.4 to 419.8), 292.1 ps at typical and 234.6 ps at the fast corner. Its Liberty views count that insertion into every arc, because they are written from the routed slice with propagated clocks.
+The routed slice (run ``slc_slice_route_2g``) clocks its registers at a mean of 370.6 ps after its ``clk`` pin at the slow corner, 273.5 ps at typical and 220.2 ps at the fast corner, as sign-off measures them. Its Liberty views count that insertion into every arc, because they are written from the routed slice with propagated clocks.
 
-The slice's insertion is longer than the top's own tree, so the top cannot hang the slices on its tree at any depth. Each slice's ``slc_clock_gate`` stands beside the slice's clock pin instead and is fed from the root through a buffered spine of its own, and the four slice pins are levelled within about 10 ps. The top's own registers get delay buffers in their trunk until their mean arrival matches the slices' registers (751 and 752 ps at the slow corner in run ``slc_top_cts_2``, with a stand-in slice of 450 ps). The queue macros are clocked about 100 ps ahead of the top's registers, as the SRAMs are in the slice. Paths between the levels then share only the root, so their derate acts on nearly the whole latency on both sides. The skew limit between top and slice registers and the corner at which the trunk is balanced are still open (see the review table), and flat timing across the levels has not been run.
+The slice's insertion is longer than the top's own tree, so the top cannot hang the slices on its tree at any depth. Each slice's ``slc_clock_gate`` stands beside the slice's clock pin instead and is fed from the root through a buffered spine of its own, and the four slice pins are levelled within about 10 ps. The slice's clock pin loads 23 fF, which the ICGx1 in the gate drives slowly (about 190 ps at the slow corner), so a BUFx12 between the gate and the pin drives it. The top's own registers get delay buffers in their trunk until their mean arrival matches the slices' registers, the pin arrival plus the routed slice's 371 ps at the slow corner (run ``slc_slice_route_2g``). A BUFx2 stage is about 23 ps there, so the two are matched to within half a stage. Every new clock buffer is legalized before the arrivals are measured, because legalization moved the stacked trunk buffers far enough to add about 50 ps (run ``slc_top_cts_3a``). The queue macros are clocked about 100 ps ahead of the top's registers, as the SRAMs are in the slice.
+
+Paths between the levels share only the root, so the 5% derates act on nearly the whole latency on both sides, about 700 ps each at the slow corner, which costs such a path about 70 ps of setup and of hold. The top pays the hold part with hold buffers at the slice inputs, and flat timing across the levels shows what remains (see the review table).
 
 The working configuration lives in the core domain only. A ring write crosses by a toggle handshake (the request level changes once per write and the acknowledge follows it), with the index and data held stable in ring-domain registers until the acknowledge, so only the request and acknowledge levels pass through ``slc_sync``. Ring reads are served from a copy that the core refreshes by a second handshake in the other direction, the core holding its snapshot stable. Each crossing takes about two synchronizer delays in each direction, so a write is applied about 15 ns after its frame and the copy catches up within about two refresh rounds (roughly 150 ns). The data paths of both crossings are bounded by a maximum delay of one core period.
 
@@ -436,7 +438,7 @@ Signal routing uses M2 to M6 inside the slice, and the slice's LEF obstructs M1 
 Top
 ---
 
-The four slices stand in one column, slice 0 to the north, 11.976 um apart. The top's own logic runs in a strip 48 um wide down the west side, where the clients enter, and a narrow strip on the east side holds the result port buffers. The top's floorplan script takes the slice outline from the slice's LEF, so the figures below follow the placed slice of 238.248 x 150.12 um.
+The four slices stand in one column, slice 0 to the north, 11.928 um apart. The channel makes the slice pitch (162.048 um) a multiple of 0.192 um, the common step of the M4 and M6 tracks, so every copy's pins and M6 supply straps meet the top's tracks in the same way. The top's own logic runs in a strip 48 um wide down the west side, where the clients enter, and a narrow strip on the east side holds the result port buffers. The top's floorplan script takes the slice outline from the slice's LEF, so the figures below follow the placed slice of 238.248 x 150.12 um.
 
 .. list-table::
    :header-rows: 1
@@ -454,14 +456,14 @@ The four slices stand in one column, slice 0 to the north, 11.976 um apart. The 
      - 295.056
    * - Four slices, 4 x 150.12
      - 600.48
-   * - Three channels, 3 x 11.976
-     - 35.928
+   * - Three channels, 3 x 11.928
+     - 35.784
    * - South and north margins
-     - 1.536 and 1.686
+     - 1.536 and 1.56
    * - Top height
-     - 639.63
+     - 639.36
    * - Die area (um2)
-     - 188,727
+     - 188,647
 
 The west strip's width comes from vertical wiring, not from cell area. Its 25,602 cells take about 3,700 um2 after placement, about an eighth of the strip. Every signal between the clients at the middle of the column and the slices, or between the configuration and the clients, runs north or south in the strip: the hashed requests of the four clients (4 x 66 bits, with their set and pipe fields), the configuration bus of 324 bits to every slice and the 260 mask bits into each client's hash, and the clients' own traffic between ports, queues and hash units. In the placed top a horizontal cut through the band of the client queues is crossed by about 1,300 nets (repeaters counted, run ``slc_top_place_2a``).
 

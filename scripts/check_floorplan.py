@@ -30,10 +30,11 @@ SLICE_UTILIZATION = (0.52, 0.05)
 SLICE_ASPECT = (1.6, 0.05)
 
 # top outline, in um
-TOP_DIE = ((295.056, 639.63), 0.02)
+TOP_DIE = ((295.056, 639.36), 0.02)
 WEST_STRIP = (48.4, 2.0)
 EAST_STRIP = (8.0, 1.0)
 CHANNEL_MAX = 12.0
+SLICE_PITCH_GRID = 0.192
 
 # M7 tracks of the top: track k at 0.016 + 0.064 k um, every third one reserved
 M7_ORIGIN = 16
@@ -225,6 +226,12 @@ def check_macros_top(design, report):
     channels = [design.um(boxes[i][1] - boxes[i + 1][3]) for i in range(3)]
     report.item("macros", all(0 <= channel <= CHANNEL_MAX for channel in channels),
                 "channels between slices " + ", ".join(f"{c:.3f}" for c in channels) + f" um, at most {CHANNEL_MAX:g}")
+    # Slices step by a multiple of the M4 and M6 track pitches (0.192 um), so
+    # that every copy's pins and supply straps meet the top's tracks alike.
+    steps_nm = [boxes[i][1] - boxes[i + 1][1] for i in range(3)]
+    pitch_nm = round(SLICE_PITCH_GRID * design.dbu)
+    report.item("macros", all(step % pitch_nm == 0 for step in steps_nm),
+                "slice pitch " + ", ".join(f"{design.um(step):.3f}" for step in steps_nm) + f" um, a multiple of {SLICE_PITCH_GRID:g}")
     west = design.um(boxes[0][0] - die[0])
     east = design.um(die[2] - boxes[0][2])
     report.item("macros", abs(west - WEST_STRIP[0]) <= WEST_STRIP[1], f"west strip {west:.3f} um, target {WEST_STRIP[0]:g} +- {WEST_STRIP[1]:g}")

@@ -64,28 +64,43 @@ puts [format "flat_timing %s: hold worst slack %.1f ps, total negative slack %.1
   $worst_hold [sta::total_negative_slack -min]]
 
 # Skew at the registers of paths across each slice's edge
-set edge_pins {}
+# One slice at a time and the worst path to each endpoint: all paths at once
+# (100,000) crashed sta.
+set worst_early 0.0
+set worst_late 0.0
+set count 0
+set pairs {}
+set skew_out [open $report_dir/edge_skew_$corner.rpt w]
 foreach slice $slices {
+  set edge_pins {}
   foreach pin [get_pins -of_objects $slice] {
     set name [get_property $pin lib_pin_name]
     if {![string match clk $name] && ![string match scan_* $name] && ![string match rst_n $name]} {
       lappend edge_pins $pin
     }
   }
+  foreach path [find_timing_paths -through $edge_pins -path_delay max -group_path_count 3000 \
+      -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    # A register path starts at the flop's output, so the launch clock is
+    # read at the clock pin of the same instance. Paths from ports are left out.
+    set start [get_property $path startpoint]
+    set capture [get_property $path endpoint_clock_pin]
+    if {$capture eq "" || [get_property $path startpoint_clock] eq "" || [get_property $start is_port]} continue
+    set launch ""
+    foreach pin [get_pins -of_objects [get_cells -of_objects $start]] {
+      if {[get_property $pin lib_pin_name] in {CLK clk}} {
+        set launch $pin
+      }
+    }
+    if {$launch eq ""} continue
+    lappend pairs [list $launch $capture]
+  }
 }
-set worst_early 0.0
-set worst_late 0.0
-set count 0
-set skew_out [open $report_dir/edge_skew_$corner.rpt w]
-foreach path [find_timing_paths -through $edge_pins -path_delay max -group_path_count 100000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint] {
-  set launch [get_property $path startpoint]
-  set capture [get_property $path endpoint_clock_pin]
-  if {$capture eq "" || [get_property $launch direction] ne "input" || [get_property $path startpoint_clock] eq ""} continue
-  if {[get_property [get_property $launch cell] is_hierarchical]} continue
-  set launch_arrival [get_property $launch arrival_max_rise]
-  set capture_arrival [get_property $capture arrival_max_rise]
-  set skew [expr {$capture_arrival - $launch_arrival}]
+# Arrivals are read once the path search is over: reading them between the
+# paths of find_timing_paths crashed sta.
+foreach pair $pairs {
+  lassign $pair launch capture
+  set skew [expr {[get_property $capture arrival_max_rise] - [get_property $launch arrival_max_rise]}]
   set worst_early [expr {min($worst_early, $skew)}]
   set worst_late [expr {max($worst_late, $skew)}]
   incr count

@@ -85,7 +85,9 @@ def plan(slice_lef, queue_lef):
 
     # Slices sit on a grid that keeps their pins on the top's tracks.
     x_grid = lcm(SITE[0], *[TRACKS[l][1] for l in pin_layers if TRACKS[l][0] == "V"], 0.048)
-    y_grid = lcm(*[TRACKS[l][1] for l in pin_layers if TRACKS[l][0] == "H"], 0.048)
+    # The slice's M6 supply pins must land on the top's M6 tracks too, or
+    # slices 1 to 3 sit off them by a fraction of a pitch.
+    y_grid = lcm(*[TRACKS[l][1] for l in pin_layers | {"M6"} if TRACKS[l][0] == "H"], 0.048)
 
     slice_x = up(WEST_STRIP, x_grid)
     die_w = up(slice_x + slice_w + EAST_STRIP, 0.432)

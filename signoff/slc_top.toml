@@ -6,11 +6,12 @@ patience = 3
 
 [vars]
 slice_views = "build/slc_slice/views"
+top_build = "build/slc_top"
 
 [files]
-synth = "build/slc_top/synth.v"
-odb = "build/slc_top/final.odb"
-gds = "build/slc_top/final.gds"
+synth = "$top_build/synth.v"
+odb = "$top_build/final.odb"
+gds = "$top_build/final.gds"
 
 [[mode]]
 name = "func"
@@ -81,3 +82,17 @@ scheme = "static"
 from = ["scan_en"]
 modes = ["shift"]
 reason = "the tester changes scan_en only between shift and capture bursts, with both clocks stopped"
+
+# inputs that do not change in operation
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_slice*.scan_in"]
+modes = ["func"]
+reason = "a core chain enters its slice straight from scan_in, and with scan_en low the slice's first scan flop ignores it; the tester drives scan_in only in shift mode"
+
+[[crossing]]
+scheme = "static"
+from = ["u_slice*.res*_set"]
+to = ["res*_set"]
+reason = "bit 0 of the set field of a slice's pipe 0 results is tied to 0 inside the slice, because pipe 0 serves only even sets, so that output never changes"

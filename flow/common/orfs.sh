@@ -4,10 +4,13 @@
 # the stage's do- targets and saves its database under build/LEVEL/.
 set -euo pipefail
 
+# The whole script is read before it runs, so that an edit to it cannot
+# change a stage that is already running.
+main() {
 level=$1
 stage=$2
 root=$SLC_ROOT
-build=$root/build/$level
+build=${SLC_BUILD:-$root/build/$level}
 work=$build/orfs
 results=$work/results/asap7/$level/base
 reports=$work/reports/asap7/$level/base
@@ -77,9 +80,23 @@ case $stage in
     cp "$results/5_route.odb" "$build/route.odb"
     cp "$results/5_route.sdc" "$build/route.sdc"
     ;;
-  final)
+  eco)
     cp "$build/route.odb" "$results/5_route.odb"
     cp "$build/route.sdc" "$results/5_route.sdc"
+    rm -f "$results"/5_4_eco*
+    # Extraction has a session of its own: the router misreads extracted wires.
+    for step in extract repair; do
+      orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" \
+        RUN_LOG_NAME_STEM="5_4_eco_$step" SLC_ECO_STEP=$step
+    done
+    cp "$results/5_4_eco.odb" "$build/eco.odb"
+    cp "$results/5_4_eco.sdc" "$build/eco.sdc"
+    ;;
+  final)
+    # The slice's final stage starts from its ECO (SLC_FINAL_FROM=eco)
+    from=${SLC_FINAL_FROM:-route}
+    cp "$build/$from.odb" "$results/5_route.odb"
+    cp "$build/$from.sdc" "$results/5_route.sdc"
     rm -f "$results"/6_*
     orfs "$DONT_USE_LAYOUT" do-finish
     orfs "$DONT_USE_LAYOUT" do-gds
@@ -104,3 +121,6 @@ case $stage in
     exit 2
     ;;
 esac
+}
+
+main "$@"

@@ -4,11 +4,35 @@
 import argparse
 import hashlib
 import os
+import re
 import subprocess
 import sys
 
 
-def digest(paths, settings, command):
+BRANCH = re.compile(r"^  ([a-z_*]+)\)$")
+
+
+def section(path, name):
+    """A case script's text without the branches of other stages."""
+    kept = []
+    skipping = False
+    found = False
+    with open(path) as handle:
+        for line in handle:
+            branch = BRANCH.match(line.rstrip("\n"))
+            if branch:
+                skipping = branch.group(1) != name
+                found = found or not skipping
+            if not skipping:
+                kept.append(line)
+            if skipping and line.rstrip("\n") == "    ;;":
+                skipping = False
+    if not found:
+        sys.exit(f"stage: no branch {name}) in {path}")
+    return "".join(kept).encode()
+
+
+def digest(paths, sections, settings, command):
     total = hashlib.sha256()
     for path in sorted(set(paths)):
         if not os.path.isfile(path):
@@ -17,6 +41,11 @@ def digest(paths, settings, command):
         with open(path, "rb") as handle:
             for block in iter(lambda: handle.read(1 << 20), b""):
                 total.update(block)
+    for entry in sorted(set(sections)):
+        path, _, name = entry.rpartition(":")
+        if not os.path.isfile(path):
+            sys.exit(f"stage: input {path} does not exist")
+        total.update(b"section\0" + entry.encode() + b"\0" + section(path, name))
     for setting in settings:
         total.update(b"setting\0" + setting.encode() + b"\0")
     total.update(b"command\0" + "\0".join(command).encode())
@@ -28,6 +57,8 @@ def main():
     parser.add_argument("--name", required=True)
     parser.add_argument("--stamp", required=True)
     parser.add_argument("--input", action="append", default=[])
+    # FILE:NAME, a case script of which only the branch NAME counts
+    parser.add_argument("--input-section", action="append", default=[])
     parser.add_argument("--setting", action="append", default=[])
     parser.add_argument("--output", action="append", default=[])
     parser.add_argument("command", nargs=argparse.REMAINDER)
@@ -37,7 +68,7 @@ def main():
     if not command:
         sys.exit("stage: no command given")
 
-    wanted = digest(args.input, args.setting, command)
+    wanted = digest(args.input, args.input_section, args.setting, command)
     current = ""
     if os.path.isfile(args.stamp):
         with open(args.stamp) as handle:

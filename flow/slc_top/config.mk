@@ -34,8 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TOP_SLICE_DIR)/slc_sli
 # Clock insertion delay of the slice at SS, from its clock pin to the mean
 # arrival at its registers (ps). The slice's views count it into every arc,
 # and the top's tree feeds each slice that much ahead of the top's registers.
-# 450 is a placeholder until the routed slice views give the figure.
-export SLC_SLICE_INSERTION_PS = 450
+# The figure is sign-off's for the routed slice (run slc_slice_route_2g).
+export SLC_SLICE_INSERTION_PS = 371
 
 # Floorplan: outline, macros, pins and keep-outs from scripts/floorplan_top.py.
 # With the pins placed there, ORFS skips its own pin placement.
@@ -71,6 +71,12 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 5 -timing_driven_ne
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
+# Global route
+# The flow's incremental route after repair did not end (run slc_top_grt_2),
+# so its repair is off. The clock tree stage repairs on parasitics of a trial
+# global route instead (grt_repair.tcl).
+export SKIP_INCREMENTAL_REPAIR = 1
+
 # Clock tree
 # As in the slice: BUFx12 leaves in clusters of at most 16 sinks and 40 um,
 # and the queue macros hung on the tree after it is built. The slices' gates
@@ -85,3 +91,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 # own; the limit is 60 ps at typical.
 export SLC_MACRO_EARLY_PS = 100
 export SLC_CLOCK_SLEW_PS = 55
+
+# Repair margins
+# The top is repaired after the tree only, and the slice read setup up to
+# 16 ps and hold up to 18 ps worse after detailed routing than before it
+# (run slc_slice_route_2), so the top keeps 10 ps of setup and 20 ps of hold
+# in hand.
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 20

@@ -39,7 +39,12 @@ define_pdn_grid -name slice -macro -cells slc_slice -voltage_domains CORE \
   -halo {0 0 0 0}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.34 0.08}
 
-# client queues: their M4 rails are joined from the M5 straps above
+# client queues: their M4 rails are joined from M5 straps above
+# With only the core's M5 straps (5.4 um apart) over a macro 8.36 um wide, the
+# queues dropped 1.5% (run slc_top_route_3e), so their own straps stand
+# 2.16 um apart.
 define_pdn_grid -name queue -macro -cells fakeregfile_64x64 -voltage_domains CORE \
   -orient {R0 MY} -halo {2.16 2.16 2.16 2.16}
+add_pdn_stripe -grid queue -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
 add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}

@@ -103,11 +103,29 @@ foreach entry $::slice_gate_pins {
     set feed [output_net $buffer]
   }
   $gate_clock connect $feed
-  $gate setLocation [expr {round($pin_x - 3 * $dbu)}] [expr {round($pin_y)}]
+  $gate setLocation [expr {round($pin_x - 4 * $dbu)}] [expr {round($pin_y)}]
   $gate setPlacementStatus PLACED
+
+  # The slice's clock pin is 23 fF (its Liberty view), which took the ICGx1
+  # about 190 ps to drive at SS (run slc_top_cts_3c). A BUFx12 after the gate
+  # drives it instead.
+  set slice_clock [$slice findITerm clk]
+  set pin_buffer [clock_buffer $tree_master "${slice_name}_clk_pin" [$slice_clock getNet] \
+    [expr {$pin_x - 2 * $dbu}] $pin_y]
+  move_loads [list $slice_clock] [output_net $pin_buffer]
   lappend spines [list $slice $buffers]
   lappend spine_starts [lindex $buffers 0]
 }
+
+# The new buffers stand where they were put, on top of other cells. The
+# legalizer moves them by up to tens of microns, which changed the arrivals by
+# as much as 100 ps (run slc_top_cts_3a), so every measurement below follows
+# a legalization.
+proc legalize {} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+legalize
 
 proc slice_arrivals {spines} {
   estimate_parasitics -placement
@@ -152,6 +170,7 @@ while {1} {
     move_loads [list $gate_clock] [output_net $delay]
     incr padded
   }
+  legalize
   set arrivals [slice_arrivals $spines]
 }
 dict for {slice time} $arrivals {
@@ -169,21 +188,61 @@ set mean [top_mean_arrival]
 if {$mean > $goal + 20} {
   error [format "post_cts: the top's registers (%.1f ps) are later than the slices' (%.1f ps); hang the spines lower" $mean $goal]
 }
-set trunk 0
+# Trunk delay buffers stand 1.5 um apart along the row of the root, so that
+# legalization hardly moves them. A round adds or takes off buffers by the
+# estimate, then legalizes and measures again.
+set trunk_buffers {}
 set loads [root_loads $spine_starts]
-while {$mean < $goal - 10} {
-  set delay [clock_buffer $delay_master "clk_trunk_delay_$trunk" [[lindex $loads 0] getNet] $root_x $root_y]
-  move_loads $loads [output_net $delay]
-  set loads [list [$delay findITerm A]]
-  incr trunk
+set trunk_net [[lindex $loads 0] getNet]
+set step_ps 25.0
+for {set round 1} {1} {incr round} {
+  if {$round > 6} {
+    error [format "post_cts: the trunk delay does not converge ([llength $trunk_buffers] buffers, mean %.1f ps, goal %.1f ps)" $mean $goal]
+  }
+  # One BUFx2 is about 23 ps at SS, so half a step is as close as it gets.
+  if {abs($mean - $goal) <= max(10, $step_ps / 2 + 1)} {
+    break
+  }
+  if {$mean < $goal} {
+    set count [expr {max(1, int(($goal - $mean) / $step_ps))}]
+    for {set index 0} {$index < $count} {incr index} {
+      set position [llength $trunk_buffers]
+      set feed [expr {$position == 0 ? $trunk_net : [output_net [lindex $trunk_buffers end]]}]
+      set delay [clock_buffer $delay_master "clk_trunk_delay_$position" $feed \
+        [expr {$root_x + 1.5 * $dbu * ($position + 1)}] $root_y]
+      move_loads $loads [output_net $delay]
+      lappend trunk_buffers $delay
+    }
+  } else {
+    set count [expr {min([llength $trunk_buffers], max(1, int(($mean - $goal) / $step_ps)))}]
+    if {$count == 0} {
+      error [format "post_cts: the top's registers (%.1f ps) are later than the slices' (%.1f ps) with no trunk delay; hang the spines lower" $mean $goal]
+    }
+    for {set index 0} {$index < $count} {incr index} {
+      set delay [lindex $trunk_buffers end]
+      set trunk_buffers [lrange $trunk_buffers 0 end-1]
+      set feed [[$delay findITerm A] getNet]
+      set out [output_net $delay]
+      move_loads $loads $feed
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $out
+    }
+  }
+  legalize
   set before $mean
   set mean [top_mean_arrival]
-  if {$mean - $before < 1 || $trunk > 80} {
-    error "post_cts: the trunk delay does not converge ($trunk buffers, mean $mean ps)"
+  puts [format "post_cts: trunk round %d, %d delay buffers, top registers at %.1f ps (goal %.1f ps)" \
+    $round [llength $trunk_buffers] $mean $goal]
+  if {[llength $trunk_buffers] > 0} {
+    set step_ps [expr {max(10.0, min(40.0, abs($mean - $before) / max(1, $count)))}]
   }
 }
+set trunk [llength $trunk_buffers]
 puts [format "post_cts: %d spine and %d trunk delay buffers; top registers at %.1f ps, slice registers at %.1f ps (%s ps after the pin)" \
   $padded $trunk $mean $goal $insertion]
 
 # queue macros, constraints and repair
 source $::env(SLC_ROOT)/flow/scripts/post_cts.tcl
+
+# repair on global-route parasitics
+source $::env(SLC_ROOT)/flow/slc_top/grt_repair.tcl

@@ -113,7 +113,18 @@ proc scan_out_join {index net} {
     $port disconnect
     scan_sweep $old
   }
-  $port connect $net
+
+  # A port tied low in the RTL has no port buffer, so it gets one here, at
+  # the pin.
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  $port connect $port_net
+  lassign [scan_centre [[lindex [$port getBPins] 0] getBBox]] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 
 # Greedy nearest-neighbour order, starting next to the given point.

@@ -18,11 +18,15 @@ TOP_LAYOUT := scripts/floorplan_top.py flow/slc_top/make_tracks.tcl flow/slc_top
 SLICE_VIEWS ?= build/slc_slice/views
 export SLC_SLICE_VIEWS = $(abspath $(SLICE_VIEWS))
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/slc_slice.lef $(SLICE_VIEWS)/slc_slice_slow.lib $(SLICE_VIEWS)/slc_slice_fast.lib
-TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/slc_top/grt_repair.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
   flow/scripts/clock_groups.tcl
 
-.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-early slc_top-check \
-  slc_top-report slc_top-flat-timing
+# ORFS's own metrics reports took about ten minutes a stage at the top (run
+# slc_top_cts_3a). The figures come from sign-off and the report targets.
+slc_top-%: export SKIP_REPORT_METRICS = 1
+
+.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-route slc_top-final \
+  slc_top-signoff slc_top-early slc_top-check slc_top-report slc_top-flat-timing
 
 # The netlist alone, which needs no slice views
 slc_top-netlist:
@@ -41,6 +45,7 @@ slc_top-synth:
 	  --output $(TOP)/synth.odb --output $(TOP)/synth.v \
 	  $(addprefix --input ,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) $(SYNTH_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_SYNTH)" \
+	  --input-section flow/common/orfs.sh:synth \
 	  -- flow/common/orfs.sh slc_top synth
 
 slc_top-floorplan: slc_top-synth
@@ -48,6 +53,7 @@ slc_top-floorplan: slc_top-synth
 	  --output $(TOP)/floorplan.odb \
 	  $(addprefix --input ,$(TOP)/synth.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_LAYOUT) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:floorplan \
 	  -- sh -c '$(PYTHON) scripts/floorplan_top.py --slice-lef $(SLICE_VIEWS)/slc_slice.lef --out $(TOP)/floorplan && flow/common/orfs.sh slc_top floorplan'
 
 slc_top-place: slc_top-floorplan
@@ -55,6 +61,7 @@ slc_top-place: slc_top-floorplan
 	  --output $(TOP)/place.odb \
 	  $(addprefix --input ,$(TOP)/floorplan.odb $(TOP_CONFIG) $(TOP_SDC) $(TOP_LAYOUT) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:place \
 	  -- flow/common/orfs.sh slc_top place
 
 slc_top-cts: slc_top-place
@@ -62,6 +69,7 @@ slc_top-cts: slc_top-place
 	  --output $(TOP)/cts.odb \
 	  $(addprefix --input ,$(TOP)/place.odb $(TOP)/place.sdc $(TOP_CONFIG) $(TOP_SDC) $(TOP_CTS) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:cts \
 	  -- flow/common/orfs.sh slc_top cts
 
 slc_top-grt: slc_top-cts
@@ -69,7 +77,27 @@ slc_top-grt: slc_top-cts
 	  --output $(TOP)/grt.odb \
 	  $(addprefix --input ,$(TOP)/cts.odb $(TOP)/cts.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:grt \
 	  -- flow/common/orfs.sh slc_top grt
+
+slc_top-route: slc_top-grt
+	$(STAGE) --name $@ --stamp $(TOP)/route.hash \
+	  --output $(TOP)/route.odb \
+	  $(addprefix --input ,$(TOP)/grt.odb $(TOP)/grt.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:route \
+	  -- flow/common/orfs.sh slc_top route
+
+slc_top-final: slc_top-route
+	$(STAGE) --name $@ --stamp $(TOP)/final.hash \
+	  --output $(TOP)/final.odb --output $(TOP)/final.gds --output $(TOP)/final.v \
+	  $(addprefix --input ,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/slc_slice.gds $(FLOW_COMMON)) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:final \
+	  -- flow/common/orfs.sh slc_top final
+
+slc_top-signoff: slc_top-final
+	signoff run signoff/slc_top.toml --out build/signoff/slc_top -j $(NUM_CORES)
 
 # Constraints and taps before routing, on the synthesized netlist
 slc_top-early: slc_top-netlist
@@ -83,10 +111,12 @@ slc_top-check: slc_top-place
 slc_top-report: slc_top-place
 	flow/common/report.sh slc_top place
 
-# First flat timing across the top and the four slice copies, on the placed
-# netlists of both levels
-slc_top-flat-timing: slc_top-place
-	mkdir -p $(TOP)/flat
-	ODB=$(TOP)/place.odb NETLIST=$(TOP)/flat/slc_top.v openroad -no_init -exit flow/slc_top/write_netlist.tcl
-	ODB=build/slc_slice/place.odb NETLIST=$(TOP)/flat/slc_slice.v openroad -no_init -exit flow/slc_top/write_netlist.tcl
-	sta -no_init -exit scripts/flat_timing.tcl | tee $(TOP)/flat/flat_timing.log
+# Flat timing across the top and the four slice copies, on the final
+# netlists and extracted wires of both levels, one corner a session
+slc_top-flat-timing:
+	@mkdir -p $(TOP)/flat
+	for corner in slow fast; do \
+	  CORNER=$$corner REPORT_DIR=$(TOP)/flat sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(TOP)/flat/flat_$$corner.log 2>&1 || { tail -n 20 $(TOP)/flat/flat_$$corner.log; exit 1; }; \
+	  tail -n 6 $(TOP)/flat/flat_$$corner.log; \
+	done
