@@ -8,7 +8,7 @@ synthesis records the same sources as ``36794b217bac`` (its own file list,
 ``designs/slc_slice.json``). From here on a change to ``rtl/`` needs a reason
 from a report, the review table or a failing test, named in its commit.
 
-The first full pass (runs ``slc_slice_route_2g`` and ``slc_top_route_3``)
+The first full pass (runs ``slc_slice_eco_1`` and ``slc_top_route_3e``)
 asked for no RTL change. Its misses were settled in the floorplan, the clock
 tree, the constraints and the repair margins:
 

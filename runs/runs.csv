@@ -31,3 +31,12 @@ slc_top_grt_2,slc_top,grt,uncommitted,,,,0,,,,first global route 0 overflow (771
 slc_slice_route_2e_final,slc_slice,final,uncommitted,-9.3,-26.7,-12.1,0,72,6385,,first whole sign-off run: setup 5 endpoints; hold 43 at pipe 1 tag macro 3; IR 1.68% at the SRAM clock buffers; V1.S.3 in 77 of 384 windows
 slc_slice_route_2_eco,slc_slice,eco,uncommitted,-15.8,-134.3,-12.1,,,,,ECO on the routed database: incremental global route wrote guides for every net; detailed route broke 4473 nets and crashed
 slc_slice_route_2g,slc_slice,final,9d55e7b,-1.9,-4.1,-30.5,0,72,6606,44860,whole sign-off: setup 3 endpoints; hold 8 scan inputs of ungated config registers; IR 0.84%; clock slew 49.5 ps; 4430 hold buffers after the tree at 15 ps margin
+slc_top_cts_3a,slc_top,grt,uncommitted,-43.0,,-14.8,0,,,,real slice views (insertion 371 ps); stacked trunk buffers moved 50 ps by legalization; slice 3 gate enable
+slc_top_cts_3b,slc_top,cts,uncommitted,-22.4,,9.6,,,,,trunk levelled after legalization (scratch copy)
+slc_top_cts_3d,slc_top,cts,uncommitted,35.1,,9.8,,,,,BUFx12 after each slice gate; slice reset false path repeated at the top (scratch copy)
+slc_top_route_3e,slc_top,final,uncommitted,-144.9,-33470,-697.7,0,79,3893,31672,first routed top and GDS; whole sign-off run FAIL (slack slew clock slew IR crossings); repair after the tree only
+slc_top_route_3f,slc_top,grt,uncommitted,,,,0,,,,same databases as 3e up to global route; stopped by an edit of orfs.sh while it ran
+slc_top_route_3g,slc_top,grt,uncommitted,-9.0,,,,,,,repair after global route then a second global route in the session: did not converge; stopped
+slc_top_route_3i,slc_top,cts,uncommitted,,,,,,,,trial global route in the tree stage; trunk change then EST-0104
+slc_top_route_3l,slc_top,cts,uncommitted,-9.3,,,,,,,trial global route in the tree stage; GRT-0232 in legalization after hold repair
+slc_slice_eco_1,slc_slice,final,fad1437,8.4,0.0,10.2,0,72,6609,44883,post-route ECO (62 cells); whole sign-off OPEN on V1.S.3 only

@@ -118,3 +118,18 @@ Not done or unchecked
   retry for it.
 * The final stage, the views and the whole sign-off run have not been run on
   ``eco.odb`` yet, nor has the DRC deck.
+
+Sign-off
+--------
+
+The final stage then started from ``eco.odb`` (``make -o slc_slice-eco
+slc_slice-final``), and the whole sign-off run on its database, recorded in
+``runs/signoff.csv``, ended::
+
+    SIGNOFF OPEN slc_slice (not signed off): 26 passed; open: drc
+
+with setup +8.4 ps, hold +10.2 ps, no slew or capacitance miss, IR drop
+0.84%, clock-pin slew 49.6 ps at TT and 72 V1.S.3 markers, the only item
+left (``signoff/pending``). The slice's views have not been written again
+from this database yet, so the top still reads those of run
+``slc_slice_route_2g``.

@@ -109,3 +109,62 @@ The causes, and what run 3h does about them:
 Runs 3e and 3f gave the same database at every stage up to global routing
 (the flow's SHA-1 of each stage's database), so the flow repeats exactly at
 eight threads.
+
+Repair on global-route parasitics (runs 3g to 3l, failed)
+---------------------------------------------------------
+
+Run 3g repaired in a hook after the flow's global route and then routed the
+whole design again in the same session. The repairs worked (setup from
+-75.8 to -9.0 ps with 10 ps of margin, 353 slew buffers, 51 hold buffers),
+but the second global route did not converge: 30 rounds, then the clock
+nets' rule switched off, then another 15 rounds before the run was stopped.
+A copy of the same step at four threads hit the one-hour limit in the same
+place.
+
+Runs 3h to 3l moved the trial global route, the repairs and a second
+levelling of the trunk into the clock tree stage, so that the global-route
+stage would route afresh. On the trial route the top's registers read
+877.2 ps against 817.8 ps for the slices' registers, the 57 to 60 ps seen
+after routing. Every change to the trunk in that session stopped the next
+repair with ``[ERROR EST-0104] inconsistent parasitics state``: removing
+three buffers (3i, which also overshot to 786.8 ps), swapping five for
+BUFx4f (3j, 824.0 ps) and estimating again after the swaps (3k). With the
+trunk left alone (3l), slew and setup repair ran (397 buffers, setup -9.3 ps
+with margin), and the legalization after hold repair ended in
+``[ERROR GRT-0232] Routing congestion too high``, because the resizer
+reroutes the nets it touches on the trial route, which had no room left.
+
+The session ended here. The committed flow repairs after the tree only, as
+run 3e did, and keeps the fixes that need no repair at global routing: the
+queue straps, the scan_out port buffers, the shift-mode bound on
+``ring_rst_n``, the listed crossings and the channel. Of these only the
+floorplan, placement and tree were run (run 3h, through the tree: setup
++30.7 ps and hold +19.5 ps on placement parasitics, 5,318 hold buffers).
+The routed figures of the top in the README therefore come from run 3e.
+
+Still to do for the top, in order: repair on global-route parasitics that
+works (the flow's repair with a route that converges in its incremental
+step, or an ECO on the routed database as the slice has), the trunk
+levelled on routed clock wires, and a routed run of the committed flow.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` ran on the final netlist of run 3e with each
+slice copy as the final netlist of run ``slc_slice_eco_1`` and its SPEF
+(``read_spef -path``), one corner a session::
+
+    flat_timing slow: setup worst slack -144.9 ps, total negative slack -33634.8 ps
+    flat_timing slow: hold worst slack -98.3 ps, total negative slack -3652.9 ps
+    flat_timing slow: 7592 paths across slice edges, capture minus launch clock -301.9 to 190.3 ps
+    flat_timing fast: setup worst slack 295.5 ps, total negative slack 0.0 ps
+    flat_timing fast: hold worst slack -45.4 ps, total negative slack -4978.0 ps
+    flat_timing fast: 7592 paths across slice edges, capture minus launch clock -166.5 to 98.3 ps
+
+The worst setup path is the same as sign-off's, inside the top. Most paths
+across a slice edge see the slice's register clocked 50 to 150 ps before
+the top's at SS, which matches the trunk being levelled on estimated clock
+wires; the extremes are clock gates inside the slice (early by design) and
+the slices' status outputs into top registers. Its first version crashed
+sta when it read arrivals between the paths of one search over all
+100,000 paths; it now searches one slice at a time and reads arrivals after.

@@ -72,9 +72,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # Global route
-# The flow's incremental route after repair did not end (run slc_top_grt_2),
-# so its repair is off. The clock tree stage repairs on parasitics of a trial
-# global route instead (grt_repair.tcl).
+# The flow's incremental route after repair did not end (runs slc_top_grt_2
+# and slc_top_route_3g), so its repair is off and the top is repaired after
+# the tree only. Repair on the parasitics of a trial global route did not
+# work either (runs slc_top_route_3g to 3l), so setup and slew after routing
+# are open.
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # Clock tree

@@ -243,6 +243,3 @@ puts [format "post_cts: %d spine and %d trunk delay buffers; top registers at %.
 
 # queue macros, constraints and repair
 source $::env(SLC_ROOT)/flow/scripts/post_cts.tcl
-
-# repair on global-route parasitics
-source $::env(SLC_ROOT)/flow/slc_top/grt_repair.tcl

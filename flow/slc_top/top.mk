@@ -18,7 +18,7 @@ TOP_LAYOUT := scripts/floorplan_top.py flow/slc_top/make_tracks.tcl flow/slc_top
 SLICE_VIEWS ?= build/slc_slice/views
 export SLC_SLICE_VIEWS = $(abspath $(SLICE_VIEWS))
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/slc_slice.lef $(SLICE_VIEWS)/slc_slice_slow.lib $(SLICE_VIEWS)/slc_slice_fast.lib
-TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/slc_top/grt_repair.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
   flow/scripts/clock_groups.tcl
 
 # ORFS's own metrics reports took about ten minutes a stage at the top (run
