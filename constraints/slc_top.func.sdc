@@ -42,6 +42,13 @@ set result_outputs [get_ports -filter "direction == output" res*]
 set_output_delay {*}$core_edge -max 500 $result_outputs
 set_output_delay {*}$core_edge -min 0 $result_outputs
 
+# Bit 0 of the set field on the pipe-0 result link of each slice is the
+# pipe's index, which the slice ties low (a TIELO cell in its netlist). The
+# slice's timing view has no arc to a tied output, so without this the timer
+# would leave these four ports unconstrained; in the slice's own run the tie
+# cell makes them constant.
+set_case_analysis 0 [get_ports {res0_set[0] res2_set[0] res4_set[0] res6_set[0]}]
+
 # register ring
 set_input_delay {*}$ring_edge -max 4500 [get_ports ring_in_*]
 set_input_delay {*}$ring_edge -min 0 [get_ports ring_in_*]

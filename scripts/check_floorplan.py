@@ -495,6 +495,9 @@ def trace_chain(design, start_net, index):
     elements, blocks, seen = [], [], set()
     net = start_net
 
+    # Buffers and inverters on the way are followed up to 16 deep: the ring
+    # chain of the top reaches scan_out[8] through six repeaters that the
+    # placement's repair put on its long wire.
     def next_steps(net, depth=0):
         found = []
         for bterm in net.getBTerms():
@@ -509,7 +512,7 @@ def trace_chain(design, start_net, index):
                 found.append(("flop", inst, iterm))
             elif master.isBlock() and pin.startswith("scan_in"):
                 found.append(("block", inst, iterm))
-            elif depth < 4 and PASS_THROUGH.match(master.getName()):
+            elif depth < 16 and PASS_THROUGH.match(master.getName()):
                 out = next((term for term in inst.getITerms() if term.isOutputSignal()), None)
                 if out is not None and out.getNet() is not None and out.getNet().getId() not in seen:
                     found += next_steps(out.getNet(), depth + 1)

@@ -91,8 +91,3 @@ to = ["u_slice*.scan_in"]
 modes = ["func"]
 reason = "a core chain enters its slice straight from scan_in, and with scan_en low the slice's first scan flop ignores it; the tester drives scan_in only in shift mode"
 
-[[crossing]]
-scheme = "static"
-from = ["u_slice*.res*_set"]
-to = ["res*_set"]
-reason = "bit 0 of the set field of a slice's pipe 0 results is tied to 0 inside the slice, because pipe 0 serves only even sets, so that output never changes"

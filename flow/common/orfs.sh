@@ -92,6 +92,27 @@ case $stage in
     cp "$results/5_4_eco.odb" "$build/eco.odb"
     cp "$results/5_4_eco.sdc" "$build/eco.sdc"
     ;;
+  top_eco)
+    # The top's ECO (flow/slc_top/eco.tcl), in the same two sessions, in two
+    # rounds: the second repairs on the extraction of the first one's result,
+    # since the repair reads stale wires for every net that it changes.
+    # SLC_ECO_ROUNDS=2 resumes from a saved eco.odb.
+    for round in ${SLC_ECO_ROUNDS:-1 2}; do
+      from=eco
+      if [ "$round" = 1 ]; then
+        from=route
+      fi
+      cp "$build/$from.odb" "$results/5_route.odb"
+      cp "$build/$from.sdc" "$results/5_route.sdc"
+      rm -f "$results"/5_4_eco*
+      for step in extract repair; do
+        orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
+          RUN_LOG_NAME_STEM="5_4_eco_${round}_$step" SLC_ECO_STEP=$step
+      done
+      cp "$results/5_4_eco.odb" "$build/eco.odb"
+      cp "$results/5_4_eco.sdc" "$build/eco.sdc"
+    done
+    ;;
   final)
     # The slice's final stage starts from its ECO (SLC_FINAL_FROM=eco)
     from=${SLC_FINAL_FROM:-route}

@@ -36,6 +36,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TOP_SLICE_DIR)/slc_sli
 # and the top's tree feeds each slice that much ahead of the top's registers.
 # The figure is sign-off's for the routed slice (run slc_slice_route_2g).
 export SLC_SLICE_INSERTION_PS = 371
+# How much later the top's own tree reads on routed wires than on the
+# placement estimate, against the slice spines (run slc_top_route_3e: 57 ps
+# by the flow's measure, 87 ps from the latest slice pin on the extraction)
+export SLC_TRUNK_ROUTED_LATE_PS = 60
 
 # Floorplan: outline, macros, pins and keep-outs from scripts/floorplan_top.py.
 # With the pins placed there, ORFS skips its own pin placement.

@@ -182,8 +182,12 @@ dict for {slice time} $arrivals {
 # that is later than the top's mean, the trunk to the top's own tree gets
 # delay buffers of its own until the two meet; when it is earlier, the
 # spines would hang lower in the tree instead (not the case so far).
+# The goal allows for the routed wires: on run slc_top_route_3e, and again
+# read from its extraction, the top's tree came out 57 to 87 ps later against
+# the slice pins than this estimate had it (SLC_TRUNK_ROUTED_LATE_PS). The
+# post-route ECO (flow/slc_top/eco.tcl) measures the rest.
 set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-set goal [expr {$latest + $insertion}]
+set goal [expr {$latest + $insertion - $::env(SLC_TRUNK_ROUTED_LATE_PS)}]
 set mean [top_mean_arrival]
 if {$mean > $goal + 20} {
   error [format "post_cts: the top's registers (%.1f ps) are later than the slices' (%.1f ps); hang the spines lower" $mean $goal]

@@ -25,7 +25,7 @@ TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/scripts/pre_c
 # slc_top_cts_3a). The figures come from sign-off and the report targets.
 slc_top-%: export SKIP_REPORT_METRICS = 1
 
-.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-route slc_top-final \
+.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-route slc_top-eco slc_top-final \
   slc_top-signoff slc_top-early slc_top-check slc_top-report slc_top-flat-timing
 
 # The netlist alone, which needs no slice views
@@ -88,13 +88,24 @@ slc_top-route: slc_top-grt
 	  --input-section flow/common/orfs.sh:route \
 	  -- flow/common/orfs.sh slc_top route
 
-slc_top-final: slc_top-route
+# Repair on the extracted wires of the routed top, and the changed nets
+# routed again (flow/slc_top/eco.tcl)
+slc_top-eco: slc_top-route
+	$(STAGE) --name $@ --stamp $(TOP)/eco.hash \
+	  --output $(TOP)/eco.odb \
+	  $(addprefix --input ,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) \
+	    flow/slc_top/eco.tcl flow/scripts/clock_groups.tcl) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:top_eco \
+	  -- flow/common/orfs.sh slc_top top_eco
+
+slc_top-final: slc_top-eco
 	$(STAGE) --name $@ --stamp $(TOP)/final.hash \
 	  --output $(TOP)/final.odb --output $(TOP)/final.gds --output $(TOP)/final.v \
-	  $(addprefix --input ,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/slc_slice.gds $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(TOP)/eco.odb $(TOP)/eco.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(SLICE_VIEWS)/slc_slice.gds $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:final \
-	  -- flow/common/orfs.sh slc_top final
+	  -- env SLC_FINAL_FROM=eco flow/common/orfs.sh slc_top final
 
 slc_top-signoff: slc_top-final
 	signoff run signoff/slc_top.toml --out build/signoff/slc_top -j $(NUM_CORES)

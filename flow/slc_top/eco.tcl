@@ -1,0 +1,492 @@
+# Post-route ECO of slc_top on its extracted wires, in two sessions:
+# SLC_ECO_STEP=extract, then repair. It follows the slice's ECO
+# (flow/scripts/eco.tcl) and adds what the top needs: the clock trunk
+# levelled on routed wires, and setup repair by sizing and buffering as well
+# as threshold swaps.
+#
+# Why after routing: on the routed top of run slc_top_route_3e the placement
+# estimate read setup +6.5 ps and no TNS where the extraction read -144.9 ps
+# and -33.5 ns. The routed wire capacitance of the signal nets was 1.32 times
+# the estimate (1.40 on nets of 5 to 20 fF), while long nets on the upper
+# layers came out faster than estimated, so no single scale of the estimate
+# reproduces the routed paths: a scale of 1.35 read -301.7 ps on the slice
+# status nets and only -2.2 ns of TNS.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set_dont_use $::env(DONT_USE_CELLS)
+set route_spef $::env(RESULTS_DIR)/5_4_eco_route.spef
+source $::env(SLC_ROOT)/flow/scripts/clock_groups.tcl
+
+proc extract_wires {spef} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+
+proc report_eco {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_check_types -max_slew -max_capacitance -violators -no_line_splits
+}
+
+# Extraction
+# As in the slice: the router misreads extracted wires, so the routed
+# database is extracted in a session of its own and the repair reads the SPEF.
+if {$::env(SLC_ECO_STEP) eq "extract"} {
+  extract_wires $route_spef
+  exit
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $route_spef
+}
+report_eco "routed top"
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+# Pins of every routed net, to find the nets whose pins change
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+# Nets whose pins change outside the resizer
+set open_nets [dict create]
+
+# Margins
+# Setup keeps 10 ps over zero at SS and slew 7% under the library's 320 ps,
+# as in the slice's ECO. Hold keeps 5 ps: at 10 ps the trial on run
+# slc_top_route_3e found 553 endpoints and put in 948 hold buffers, most of
+# them on paths that already had 0 to 10 ps, and each buffer is a net more to
+# route.
+set hold_margin 5
+set setup_margin 10
+set slew_margin 7
+set slew_target 300
+
+# Clock trunk
+# The tree stage levels the top's registers with the slices' registers (each
+# slice's clock pin plus its insertion delay, SLC_SLICE_INSERTION_PS) on the
+# placement estimate. On the routed wires of run slc_top_route_3e the top's
+# registers came 57 ps later than that, and the hold misses from the slices'
+# scan outputs into the lane registers follow from it. Here the mean is read
+# on the extracted wires at SS and the last BUFx2 stages of the trunk delay
+# (clk_trunk_delay_N, about 25 ps each on the routed trunk) come out until it
+# is within half a stage. Their neighbours' wires are rerouted below.
+proc register_mean {} {
+  set values {}
+  foreach group [clock_groups [[ord::get_db_block] findNet clk]] {
+    foreach iterm [lindex $group 2] {
+      if {[[[$iterm getInst] getMaster] isBlock]} continue
+      lappend values [get_property [get_pins [iterm_pin_name $iterm]] arrival_max_rise]
+    }
+  }
+  if {[llength $values] == 0} {
+    error "eco: no register on the clock tree"
+  }
+  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+set latest 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "slc_slice"} continue
+  set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
+}
+set goal [expr {$latest + $::env(SLC_SLICE_INSERTION_PS)}]
+set mean [register_mean]
+set trunk {}
+for {set index 0} {[$block findInst clk_trunk_delay_$index] ne "NULL"} {incr index} {
+  lappend trunk [$block findInst clk_trunk_delay_$index]
+}
+set stage_ps 25.0
+set remove [expr {min([llength $trunk], max(0, int(round(($mean - $goal) / $stage_ps))))}]
+puts [format "eco: top registers at %.1f ps, slice registers at %.1f ps at SS; %d of %d trunk delay stages out" \
+  $mean $goal $remove [llength $trunk]]
+if {$mean < $goal - $stage_ps} {
+  puts [format "eco: the top's registers are %.1f ps early; the trunk is left as built" [expr {$goal - $mean}]]
+}
+for {set index 0} {$index < $remove} {incr index} {
+  set delay [lindex $trunk end]
+  set trunk [lrange $trunk 0 end-1]
+  set feed [[$delay findITerm A] getNet]
+  set out [[$delay findITerm Y] getNet]
+  foreach iterm [$out getITerms] {
+    if {[$iterm getInst] eq $delay} continue
+    $iterm disconnect
+    $iterm connect $feed
+  }
+  odb::dbInst_destroy $delay
+  odb::dbNet_destroy $out
+  dict set open_nets [$feed getName] $feed
+}
+if {$remove > 0} {
+  # The trunk's remaining net has no extracted wire to its new load yet; the
+  # figures after routing come from a new extraction.
+  puts [format "eco: %d trunk delay stages remain" [llength $trunk]]
+}
+
+# Slew
+# Each driver of a net over the target steps up in size while that mends the
+# net on its extracted wire, and keeps its size where even the largest cell
+# falls short (as in the slice).
+proc worst_slew {net} {
+  set worst 0
+  foreach pin [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+proc stronger_cell {master} {
+  if {![regexp {^(.+x)([0-9]+)(f?_ASAP7_75t_[A-Z]+)$} $master -> stem drive tail]} {
+    return ""
+  }
+  foreach size {2 3 4 5 6 8 10 12 16} {
+    if {$size > $drive && [get_lib_cells -quiet */$stem$size$tail] ne ""} {
+      return $stem$size$tail
+    }
+  }
+  return ""
+}
+set weak_nets [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin slew_max] > $slew_target} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} {
+      dict set weak_nets [get_full_name $net] $net
+    }
+  }
+}
+foreach port [get_ports * -filter "direction==output"] {
+  if {[get_property $port slew_max] > $slew_target} {
+    set net [get_nets [get_full_name $port]]
+    dict set weak_nets [get_full_name $net] $net
+  }
+}
+dict for {name net} $weak_nets {
+  set output [get_pins -quiet -of_objects $net -filter "direction==output"]
+  if {$output eq ""} {
+    puts "eco: net $name has no cell driver"
+    continue
+  }
+  set driver [get_cells -of_objects $output]
+  set master [get_property $driver ref_name]
+  if {[[[sta::sta_to_db_inst $driver] getMaster] isBlock]} {
+    puts "eco: net $name is driven by macro [get_full_name $driver]"
+    continue
+  }
+  set start $master
+  while {[worst_slew $net] > $slew_target} {
+    set stronger [stronger_cell $master]
+    if {$stronger eq "" || [regexp {^(SDF|DFF|ICG)} $master]} break
+    replace_cell $driver $stronger
+    set master $stronger
+  }
+  if {[worst_slew $net] > $slew_target && $master ne $start} {
+    replace_cell $driver $start
+    set master $start
+  }
+  puts [format "eco: net %s, %s %s to %s, %.0f ps" $name [get_full_name $driver] $start $master [worst_slew $net]]
+}
+
+# Buffers for the rest. Registers and clock gates keep their size: a larger
+# one would move and take its clock net with it.
+set_dont_use {SDFH* DFFH* ICG*}
+repair_design -slew_margin $slew_margin -verbose
+
+# Setup
+# Sizing, buffering and threshold swaps within LVT and RVT, on the extracted
+# wires of every net that the repair leaves alone.
+repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Hold
+repair_timing -hold -hold_margin $hold_margin -verbose
+report_eco "after repair"
+
+# Clock leaf nets
+# On the routed top of run slc_top_route_3e, eight leaf nets of BUFx12 broke
+# the 60 ps clock-pin slew limit at TT (57 pins, worst 128.6 ps): their sinks
+# lay in two groups up to 90 um apart, for instance the spare-data registers
+# of queue 0 and the request registers of port 2 on one leaf. On those wires
+# the slew at SS was only about 5 ps over that at TT, so a leaf whose sinks
+# see over 55 ps at SS is split: its sinks fall into two groups by location
+# (two-means), and the group farther from the leaf buffer gets a BUFx12 of
+# its own at its centre, fed from the same net as the leaf buffer, so that
+# both groups keep the same number of stages from the root. This comes after
+# the timing repairs: a new clock net has no extracted wire in this session,
+# and when the split came first (and on upper tree nets too), the hold repair
+# saw 1,343 endpoints under its margin where the routed top had 211 at FF.
+# Only leaf nets are split, so that no subtree moves.
+set clock_slew_target 55
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    lassign [[$iterm getInst] getLocation] x y
+  }
+  return [list $x $y]
+}
+proc two_groups {sinks} {
+  # seeds: the two sinks farthest apart
+  set far 0
+  set seeds [list [lindex $sinks 0] [lindex $sinks end]]
+  foreach a $sinks {
+    lassign [pin_location $a] ax ay
+    foreach b $sinks {
+      lassign [pin_location $b] bx by
+      set d [expr {abs($ax - $bx) + abs($ay - $by)}]
+      if {$d > $far} {
+        set far $d
+        set seeds [list $a $b]
+      }
+    }
+  }
+  set centres [list [pin_location [lindex $seeds 0]] [pin_location [lindex $seeds 1]]]
+  for {set round 0} {$round < 8} {incr round} {
+    set groups [list {} {}]
+    foreach sink $sinks {
+      lassign [pin_location $sink] x y
+      set best 0
+      set best_d 1e30
+      foreach index {0 1} {
+        lassign [lindex $centres $index] cx cy
+        set d [expr {abs($x - $cx) + abs($y - $cy)}]
+        if {$d < $best_d} {
+          set best_d $d
+          set best $index
+        }
+      }
+      lset groups $best [concat [lindex $groups $best] [list $sink]]
+    }
+    set centres {}
+    foreach group $groups {
+      set sx 0
+      set sy 0
+      foreach sink $group {
+        lassign [pin_location $sink] x y
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+      }
+      set count [expr {max(1, [llength $group])}]
+      lappend centres [list [expr {$sx / $count}] [expr {$sy / $count}]]
+    }
+  }
+  return [list $groups $centres]
+}
+set split_count 0
+set split_index 0
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {$driver eq "" || [llength $sinks] < 2} continue
+  # leaves only: every sink a register, a macro or one of the tree
+  # builder's dummy loads (clkload*, a cell whose output drives nothing), so
+  # that no subtree moves
+  set leaf_net 1
+  foreach sink $sinks {
+    set inst [$sink getInst]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} continue
+    set drives 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set drives 1
+      }
+    }
+    if {$drives} {
+      set leaf_net 0
+    }
+  }
+  if {!$leaf_net} continue
+  set leaf [$driver getInst]
+  if {![string match BUF* [[$leaf getMaster] getName]]} continue
+  set worst 0
+  foreach sink $sinks {
+    set worst [expr {max($worst, [get_property [get_pins [iterm_pin_name $sink]] slew_max])}]
+  }
+  if {$worst <= $clock_slew_target} continue
+  lassign [two_groups $sinks] groups centres
+  lassign [pin_location $driver] dx dy
+  set far_index 0
+  set far_d -1
+  foreach index {0 1} {
+    lassign [lindex $centres $index] cx cy
+    set d [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$d > $far_d} {
+      set far_d $d
+      set far_index $index
+    }
+  }
+  set moving [lindex $groups $far_index]
+  if {[llength $moving] == 0 || [llength $moving] == [llength $sinks]} continue
+  lassign [lindex $centres $far_index] cx cy
+  set feed [[$leaf findITerm A] getNet]
+  # names stay free across rounds
+  while {[$block findInst clk_leaf_split_$split_index] ne "NULL"} {
+    incr split_index
+  }
+  set name "clk_leaf_split_$split_index"
+  set buffer [odb::dbInst_create $block $leaf_master $name]
+  set out [odb::dbNet_create $block "${name}_out"]
+  $out setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $out
+  $buffer setLocation [expr {round($cx)}] [expr {round($cy)}]
+  $buffer setPlacementStatus PLACED
+  foreach sink $moving {
+    $sink disconnect
+    $sink connect $out
+  }
+  puts [format "eco: clock net %s, %.1f ps at SS on %d sinks; %d of them to %s at (%.1f, %.1f) um" \
+    [$net getName] $worst [llength $sinks] [llength $moving] $name [expr {$cx / $dbu}] [expr {$cy / $dbu}]]
+  incr split_count
+}
+puts "eco: $split_count clock leaf nets split"
+
+
+# Cells changed
+set swapped 0
+set resized 0
+set added [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if {![dict exists $before $name]} {
+    dict incr added [$master getName]
+  } elseif {[dict get $before $name] ne [$master getName]} {
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    if {[$old getWidth] == [$master getWidth]} {
+      incr swapped
+    } else {
+      incr resized
+    }
+  }
+}
+set removed 0
+dict for {name master} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "eco: $swapped cells swapped to another threshold voltage, $resized resized, $removed removed"
+dict for {master count} $added {
+  puts "eco: $count $master added"
+}
+
+# Placement
+# Only new and resized cells move: every other one is locked while the
+# placer legalizes them into the space that the fillers leave.
+remove_fillers
+set moved {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    set old [[ord::get_db] findMaster [dict get $before $name]]
+    if {[$old getWidth] == [[$inst getMaster] getWidth]} {
+      $inst setPlacementStatus LOCKED
+      continue
+    }
+  }
+  lappend moved $inst
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of changed nets
+# Threshold swaps keep their pins, so only the nets of moved cells and the
+# nets whose pins changed (new nets, and nets that gained or lost a load when
+# a buffer went in or out) lose their wires.
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set open_nets [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set open_nets $name $net
+  }
+}
+set open_count 0
+dict for {name net} $open_nets {
+  # a net removed with its buffer
+  if {[$block findNet $name] eq "NULL"} continue
+  incr open_count
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $moved] cells placed, $open_count nets to route"
+
+# Global route
+# Only the nets without wires are routed; every other net keeps its guides
+# from the first global route, which match its wires.
+global_route -congestion_iterations 30 -verbose
+
+# Detailed route
+# The clock nets' double-spacing rule is set aside while routing, as in the
+# slice: on a database read back the router takes every clock wire beside a
+# cell pin for a spacing violation and reroutes the tree.
+set clock_rules {}
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    lappend clock_rules $net [$net getNonDefaultRule]
+    $net setNonDefaultRule NULL
+  }
+}
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+foreach {net rule} $clock_rules {
+  $net setNonDefaultRule $rule
+}
+set violations [drt::detailed_route_num_drvs]
+if {$violations > 0 || ![design_is_routed]} {
+  error "eco: detailed routing left $violations violations or open nets"
+}
+
+# Fill
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/5_4_eco.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Slack from the new wires, after the database is written
+extract_wires $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
+}
+report_eco "after routing"
+set mean [register_mean]
+puts [format "eco: top registers at %.1f ps against %.1f ps for the slice registers, after routing" $mean $goal]

@@ -67,7 +67,7 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `python3 -m pytest model/` | the reference model's tests |
 | `scripts/fourstate.sh` | four-state Icarus simulation: no control output unknown after reset |
 | `make slc_slice-views` | the slice through clock tree, routing, its post-route ECO (`slc_slice-eco`) and GDS to its LEF, Liberty (one corner a session), netlist and SPEF |
-| `make slc_top-final` | the top on the slice's views through clock tree, routing and GDS |
+| `make slc_top-final` | the top on the slice's views through clock tree, routing, its post-route ECO (`slc_top-eco`) and GDS |
 | `make slc_slice-signoff`, `make slc_top-signoff` | the whole sign-off run of a level |
 | `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, then `make checks` |
 | `make checks` | the targets that the sign-off command does not measure: floorplan and scan check of both placed levels, SLVT share, IR split, slice clock tree at each corner, four-state simulation, scan shift on the final netlists and flat timing |
