@@ -40,3 +40,6 @@ slc_top_route_3g,slc_top,grt,uncommitted,-9.0,,,,,,,repair after global route th
 slc_top_route_3i,slc_top,cts,uncommitted,,,,,,,,trial global route in the tree stage; trunk change then EST-0104
 slc_top_route_3l,slc_top,cts,uncommitted,-9.3,,,,,,,trial global route in the tree stage; GRT-0232 in legalization after hold repair
 slc_slice_eco_1,slc_slice,final,fad1437,8.4,0.0,10.2,0,72,6609,44883,post-route ECO (62 cells); whole sign-off OPEN on V1.S.3 only
+slc_top_eco_4a,slc_top,eco,uncommitted,,,,544,,,,first top ECO on the routed committed flow: 30 clock nets split ahead of the repair; 2823 hold buffers; incremental global route stopped on congestion (GRT-0116)
+slc_top_eco_4_round1,slc_top,eco,6d0a19d,-89.9,-8318,-22.6,0,,,,ECO round 1 on the extraction of the routed top (-469.7 ps before): 647 cells placed and 1272 nets routed; 0 router violations
+slc_top_route_4,slc_top,final,6d0a19d,-101.5,-11828,0.7,0,79,3966,32413,committed flow routed with its two-round post-route ECO; whole sign-off run: setup 382 endpoints; slew 127 pins; clock-pin slew 13 pins; shift rst_n removal -37.4 ps; IR 0.78/0.90%; hold in functional mode met
