@@ -22,7 +22,14 @@ def drop_of(path):
     figures.update(check.get("figures", {}))
     if "ir_drop_pct" not in figures:
         raise ValueError(f"{path}: no ir_drop_pct figure")
-    return float(figures["ir_drop_pct"])
+    figure = figures["ir_drop_pct"]
+    # A check's own figures come as {"value": ..., "recorded": ...}; the
+    # report's summary gives the plain number.
+    if isinstance(figure, dict):
+        if "value" not in figure:
+            raise ValueError(f"{path}: ir_drop_pct has no value")
+        figure = figure["value"]
+    return float(figure)
 
 
 def main():
