@@ -222,3 +222,13 @@ passed on all nine chains of the top and both of the slice; the SLVT share
 of the top is 0% (32,413 cells, LVT and RVT only); the floorplan check of the
 placed top passed all 44 items once it followed the ring chain's six
 repeaters to ``scan_out[8]``.
+
+A third round (trial, not taken)
+--------------------------------
+
+A third round on a copy of the final database (``SLC_ECO_ROUNDS=3``, six
+threads, scratch build) changed 44 cells and 101 nets and read setup
+-125.85 ps and TNS -4,188.9 ps at SS after routing, hold +1.3 ps, and 118
+slew misses, the worst again at 929 ps on new repeaters that
+``repair_design`` put at both ends of the slice status nets. The TNS falls
+round by round, the WNS does not, so the committed stage keeps two rounds.
