@@ -8,7 +8,7 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_4`): 
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice's run is OPEN on one item, 72 DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; everything else passes. The top's run (run `slc_top_route_4`, the flow of commit 6d0a19d) misses setup by 101.5 ps at SS, the slew limit on 127 pins and the clock-pin slew limit on 13, and in shift mode the removal and hold of `rst_n` by up to 37.4 ps; hold in functional mode, IR drop, the crossings and the constraints now pass. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice's run is OPEN on one item, 72 DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; everything else passes. The top's run (run `slc_top_route_4`, the flow of commit 6d0a19d) misses setup by 101.5 ps at SS, the slew limit on 127 pins and the clock-pin slew limit on 13, and in shift mode the removal and hold of `rst_n` by up to 37.4 ps; hold in functional mode, IR drop, the crossings and the constraints now pass. Every miss is listed in `signoff/pending`: a second whole run of the top on commit 5cddfad, with that list, ends SIGNOFF OPEN (open: drc, slack, clocks, electrical, levels). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
 The slice figures come from run `slc_slice_eco_1` (the flow of commit fad1437, sign-off run recorded in `runs/signoff.csv`), whose views the top now reads. The top figures come from run `slc_top_route_4`: the flow of commit 6d0a19d from synthesis through routing (`make slc_top-route`, eight threads) and its ECO stage at twelve threads, whose second round was run by hand on the first round's database with the committed script (`SLC_ECO_ROUNDS=2`), then `make slc_top-final` and the whole sign-off run, recorded in `runs/signoff.csv`.
 
