@@ -31,7 +31,7 @@ The slice figures come from run `slc_slice_eco_1` (the flow of commit fad1437, s
 | Shift mode, `slc_top`: removal and hold of `rst_n` | at least 0 | -37.4 ps removal (SS), -3.8 ps hold (FF) | `slc_top_route_4`, 6d0a19d |
 | Flat timing across both levels | | setup -101.5 ps (SS), hold +0.6 ps (FF); skew across slice edges -194.7 to +94.7 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_4` with `slc_slice_eco_1` |
 | Static IR drop inside `slc_top` | at most 1% | 0.78% (VDD), 0.90% (VSS) | `slc_top_route_4`, 6d0a19d |
-| DRC and LVS, `slc_top` | clean | 79 V1.S.3 markers; LVS passes | `slc_top_route_3e`, uncommitted |
+| DRC and LVS, `slc_top` | clean | 79 V1.S.3 markers inside cells; LVS passes | `slc_top_route_4`, 6d0a19d |
 | Die of `slc_top` | | 295.056 x 639.36 um (188,647 um2) | `slc_top_route_4`, 6d0a19d |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
 | SLVT share, `slc_slice` | at most 25% | 16.7% of cells | `slc_slice_eco_1`, fad1437 |
