@@ -136,8 +136,8 @@ The plan was reviewed against the requirements in independent passes that had no
    * - RV3-5
      - ``init_done`` leaves the slice on its east edge while its register stands in the west strip, and the router crossed the slice with it (418 of 421 overflow at 48 um). The edges of ``idle`` and the pulse outputs were not stated.
      - moderate
-     - Open: every top-bound slice output on the west edge, held by the floorplan check.
-     - run ``slc_top_place_2d``
+     - Every top-bound slice output on the west edge: ``init_done`` and ``idle`` now leave beside the clock (run ``slc_slice_route_5``), and the floorplan check's slice pin item fails on a slice that has them on the east edge. The plan gives the edge of every slice output, the pulse outputs with the lanes of their pipe on the west edge.
+     - run ``slc_top_place_2d``; floorplan check (slice pin sides)
    * - RV3-6
      - The configuration wire was given as up to 560 um from the old die. On the new die it is up to about 680 um, 0.55 ns at 0.80 ps/um, which leaves 0.08 ns of the 0.75 ns budget before the derate on unshared clocks.
      - moderate

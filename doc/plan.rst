@@ -429,7 +429,7 @@ The macros stay unrotated, because their pins lie on the west edge on M4, and th
 
 The logic band below the row is 61.8 um tall. It holds the input FIFOs and issue logic at the west, the decision logic, write buffers and result FIFOs under each pipe, and the result registers at the east. We planned each PLRU macro at the north side of the band under the gap between its pipe's two pairs, but the band's west-to-east traffic and pipe 0's decision logic then met over a macro that blocks M1 to M4, and a trial global route overflowed there (run 1b). Each PLRU macro therefore stands on the south edge under its pipe's east pair, unrotated, with its pins facing west toward the middle of the pipe. The pin edge of every macro has a soft blockage 3 um deep in front of it, which global placement leaves free and in which the legalizer accepts tap cells. Partial blockages there stopped detailed placement on tap cells twice (runs 1a and 1c).
 
-The request lanes, configuration, clock, reset and scan pins (about 650) enter on the west edge and the result links (242 pins) leave on the east edge, both within the band on M4 and M6. Lanes and configuration never cross a slice, and nothing leaves on the north or south edge.
+The request lanes, configuration, clock, reset and scan pins (about 650) enter on the west edge. Each pipe's credit, flush acknowledge and parity pulses leave there with its lanes, and the status outputs ``init_done`` and ``idle`` beside the clock, because the walker that reads them stands in the top's west strip. The result links (242 pins) leave on the east edge. Both groups stand within the band on M4 and M6. No signal between a slice and the top's logic crosses a slice, and nothing leaves on the north or south edge. The status outputs stood on the east edge until run ``slc_slice_route_5``, which put them west (review finding RV3-5).
 
 Run ``slc_slice_place_1`` placed the slice with +74.6 ps of setup slack at the slow corner (ideal clocks, estimated parasitics), +4.0 ps of hold at the fast corner before any hold repair, and no global-route overflow. The macros have a typical view only, so these figures are estimates. The clock tree, routing and sign-off timing have not been run yet.
 

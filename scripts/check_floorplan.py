@@ -31,7 +31,7 @@ SLICE_ASPECT = (1.6, 0.05)
 
 # top outline, in um
 TOP_DIE = ((295.056, 639.36), 0.02)
-WEST_STRIP = (48.4, 2.0)
+WEST_STRIP = (52.3, 2.0)
 EAST_STRIP = (8.0, 1.0)
 CHANNEL_MAX = 12.0
 SLICE_PITCH_GRID = 0.192
@@ -49,7 +49,7 @@ PINS = {
     ],
     "slc_slice": [
         (r"(lane[01]_p[01]_|p[01]_|cfg_)", "west"), (r"(clk|rst_n|scan_en|scan_in|scan_out)", "west"),
-        (r"(res[01]_|init_done$|idle$)", "east"),
+        (r"(init_done|idle)$", "west"), (r"res[01]_", "east"),
     ],
 }
 

@@ -244,13 +244,15 @@ def write_pins(path, layout):
         "}",
         "",
         "# West: request lanes in the logic band, pipe 0 below pipe 1, with clock,",
-        "# reset and scan between them",
+        "# reset, scan and the status outputs between them. The status outputs go to",
+        "# the walker in the top's west strip, so on the east edge they would cross",
+        "# the slice to reach it.",
     ]
     quarter = (band_y1 - band_y0) / 4
     west = [
         (band_y0, band_y0 + quarter, ["lane0_p0_*"]),
         (band_y0 + quarter, middle - 1.0, ["lane1_p0_*", "p0_*"]),
-        (middle - 1.0, middle + 1.0, ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*"]),
+        (middle - 1.0, middle + 1.0, ["clk", "rst_n", "scan_en", "scan_in*", "scan_out*", "init_done", "idle"]),
         (middle + 1.0, band_y1 - quarter, ["lane0_p1_*"]),
         (band_y1 - quarter, band_y1, ["lane1_p1_*", "p1_*"]),
     ]
@@ -262,9 +264,8 @@ def write_pins(path, layout):
         "# macros on M5 and M6 to its registers",
         f"pin_group left {tag_y + 1.0:.2f} {die_y1 - 2.0:.2f} {{cfg_way_mask* cfg_set_mask* cfg_slice_mask*}}",
         "",
-        "# East: result links in the logic band, pipe 0 below pipe 1, and status",
+        "# East: result links in the logic band, pipe 0 below pipe 1",
         f"pin_group right {band_y0:.2f} {middle - 1.0:.2f} {{res0_*}}",
-        f"pin_group right {middle - 1.0:.2f} {middle + 1.0:.2f} {{init_done idle}}",
         f"pin_group right {middle + 1.0:.2f} {band_y1:.2f} {{res1_*}}",
         "",
     ]

@@ -10,8 +10,10 @@ from fractions import Fraction
 
 # strips and channels, in um
 # The west strip is as wide as the vertical wiring past the client queues
-# needs, not the cells: at 44 um global routing still overflowed there.
-WEST_STRIP = 48.0
+# needs, not the cells: at 44 um global routing still overflowed there, and
+# at 48 um it overflowed again once the repair before routing read longer
+# wires (trial 5c).
+WEST_STRIP = 52.0
 EAST_STRIP = 8.0
 CHANNEL_MAX = 12.0
 EDGE_MIN = 1.5

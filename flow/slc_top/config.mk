@@ -67,6 +67,9 @@ export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW)/place_lanes.tcl
 # Routability-driven placement counts the slices' blocked area as congestion:
 # it doubled the cells' inflated area over 14 rounds without a better
 # estimate, so the top relies on global routing for congestion instead.
+# A target of 0.35, to spread the cells over the strip's empty west half,
+# left the worst slack on global-route wires as it was and multiplied the TNS
+# by five (trial 5a), since the lane and client logic then lay farther apart.
 export PLACE_DENSITY = 0.60
 export GPL_ROUTABILITY_DRIVEN = 0
 # Stronger weights on the most critical nets pull the arbitration logic toward
@@ -74,6 +77,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GLOBAL_PLACEMENT_ARGS = -timing_driven_net_weight_max 5 -timing_driven_nets_percentage 20
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 export ROUTING_LAYER_ADJUSTMENT = 0.25
+# Scale of the signal wire estimate for repair before routing (set_rc.tcl)
+export SLC_SIGNAL_RC_SCALE = 1.3
 
 # Global route
 # The flow's incremental route after repair did not end (runs slc_top_grt_2
@@ -92,11 +97,14 @@ export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12_ASAP7_75t_L -sink_clustering_size 16 -sink_clustering_max_diameter 40
 # The queue macros are clocked this much ahead of the registers' mean (slow
-# corner), which pays their 50 ps of input hold. Registers whose clock-pin
-# slew at the slow corner is over SLC_CLOCK_SLEW_PS get a buffer of their
-# own; the limit is 60 ps at typical.
+# corner), which pays their 50 ps of input hold.
 export SLC_MACRO_EARLY_PS = 100
-export SLC_CLOCK_SLEW_PS = 55
+# The tree stage gives registers whose clock-pin slew at the slow corner is
+# over SLC_CLOCK_SLEW_PS a buffer of their own behind their leaf, one stage
+# deeper. At the top those registers came 67 ps after the others (run
+# slc_top_route_4), so the stage leaves them, and the post-route ECO splits
+# their leaf on extracted wires with a buffer beside the leaf buffer instead.
+export SLC_CLOCK_SLEW_PS = 1000
 
 # Repair margins
 # The top is repaired after the tree only, and the slice read setup up to

@@ -13,6 +13,7 @@
 # status nets and only -2.2 ns of TNS.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
+source $::env(SLC_ROOT)/flow/slc_top/set_rc.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -301,14 +302,17 @@ foreach net [$block getNets] {
     }
   }
   if {$driver eq "" || [llength $sinks] < 2} continue
-  # leaves only: every sink a register, a macro or one of the tree
-  # builder's dummy loads (clkload*, a cell whose output drives nothing), so
-  # that no subtree moves
+  # leaves only: every sink a register, a macro, one of the tree builder's
+  # dummy loads (clkload*, a cell whose output drives nothing) or a register
+  # group's own buffer from the tree stage (slew_clkbuf_*), so that no subtree
+  # changes depth. In run slc_top_route_4 a leaf with such a buffer 95 um
+  # from its driver broke the clock-pin slew limit at 13 registers.
   set leaf_net 1
   foreach sink $sinks {
     set inst [$sink getInst]
     set master [$inst getMaster]
     if {[$master isBlock] || [regexp {^(SDF|DFF|DLL|DHL)} [$master getName]]} continue
+    if {[string match slew_clkbuf_* [$inst getName]]} continue
     set drives 0
     foreach iterm [$inst getITerms] {
       if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -18,6 +18,18 @@ unset_case_analysis [get_ports test_mode]
 set_multicycle_path -setup -end 8 -from [get_ports {scan_en test_mode}]
 set_multicycle_path -hold -end 7 -from [get_ports {scan_en test_mode}]
 
+# In test mode the tester drives rst_n in step with clk, and the reset
+# synchronizers pass it straight to the registers' reset pins. Its hold and
+# removal checks from the shift mode are kept here, so that they get repaired
+# with the rest (they missed at sign-off in run slc_top_route_4). Its setup
+# side is left to sign-off: in the functional mode rst_n is asynchronous and
+# bounded at 1250 ps without clock latency, which a clocked input delay would
+# turn into a miss of a whole insertion delay.
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -max 625 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+set_false_path -setup -from [get_ports rst_n]
+
 # Slices clocked ahead of the top
 # A slice's registers are clocked at the top's mean arrival, which the tree
 # reaches by feeding the slice's clock pin SLC_SLICE_INSERTION_PS early. With

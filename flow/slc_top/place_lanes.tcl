@@ -6,6 +6,8 @@
 # released after it (scan_stitch.tcl), so that legalization and repair can
 # still move them.
 
+source $::env(SLC_ROOT)/flow/slc_top/set_rc.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

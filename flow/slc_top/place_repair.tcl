@@ -3,6 +3,7 @@
 # queue-take loop spans the client queues and the pipe arbiters, so it is
 # repaired here too, before the figures at placement are taken.
 
+source $::env(SLC_ROOT)/flow/slc_top/set_rc.tcl
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 detailed_placement

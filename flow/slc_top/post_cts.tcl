@@ -12,6 +12,7 @@ set repeater_spacing [expr {60 * $dbu}]
 
 set ::clock_tree_built 1
 read_sdc $::env(SLC_SDC)
+source $::env(SLC_ROOT)/flow/slc_top/set_rc.tcl
 
 # Arrival of clk at a pin at SS, midway between early and late (ps)
 proc slow_arrival {pin_name} {

@@ -14,11 +14,11 @@ TOP_RTL ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("des
 export SLC_TOP_RTL = $(abspath $(TOP_RTL))
 TOP_SDC := constraints/slc_top.func.sdc constraints/slc_top.shift.sdc flow/slc_top/flow.sdc
 TOP_LAYOUT := scripts/floorplan_top.py flow/slc_top/make_tracks.tcl flow/slc_top/pdn.tcl flow/slc_top/reserve_m7.tcl flow/slc_top/place_lanes.tcl \
-  flow/slc_top/scan_replace.tcl flow/slc_top/scan_stitch.tcl flow/slc_top/place_repair.tcl
+  flow/slc_top/scan_replace.tcl flow/slc_top/scan_stitch.tcl flow/slc_top/place_repair.tcl flow/slc_top/set_rc.tcl
 SLICE_VIEWS ?= build/slc_slice/views
 export SLC_SLICE_VIEWS = $(abspath $(SLICE_VIEWS))
 TOP_SLICE_VIEWS := $(SLICE_VIEWS)/slc_slice.lef $(SLICE_VIEWS)/slc_slice_slow.lib $(SLICE_VIEWS)/slc_slice_fast.lib
-TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
+TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/slc_top/set_rc.tcl flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl \
   flow/scripts/clock_groups.tcl
 
 # ORFS's own metrics reports took about ten minutes a stage at the top (run
@@ -94,7 +94,7 @@ slc_top-eco: slc_top-route
 	$(STAGE) --name $@ --stamp $(TOP)/eco.hash \
 	  --output $(TOP)/eco.odb \
 	  $(addprefix --input ,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) \
-	    flow/slc_top/eco.tcl flow/scripts/clock_groups.tcl) \
+	    flow/slc_top/eco.tcl flow/slc_top/set_rc.tcl flow/scripts/clock_groups.tcl) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:top_eco \
 	  -- flow/common/orfs.sh slc_top top_eco
