@@ -438,7 +438,7 @@ Signal routing uses M2 to M6 inside the slice, and the slice's LEF obstructs M1 
 Top
 ---
 
-The four slices stand in one column, slice 0 to the north, 11.928 um apart. The channel makes the slice pitch (162.048 um) a multiple of 0.192 um, the common step of the M4 and M6 tracks, so every copy's pins and M6 supply straps meet the top's tracks in the same way. The top's own logic runs in a strip 48 um wide down the west side, where the clients enter, and a narrow strip on the east side holds the result port buffers. The top's floorplan script takes the slice outline from the slice's LEF, so the figures below follow the placed slice of 238.248 x 150.12 um.
+The four slices stand in one column, slice 0 to the north, 11.928 um apart. The channel makes the slice pitch (162.048 um) a multiple of 0.192 um, the common step of the M4 and M6 tracks, so every copy's pins and M6 supply straps meet the top's tracks in the same way. The top's own logic runs in a strip 52 um wide down the west side, where the clients enter, and a narrow strip on the east side holds the result port buffers. The top's floorplan script takes the slice outline from the slice's LEF, so the figures below follow the placed slice of 238.248 x 150.12 um.
 
 .. list-table::
    :header-rows: 1
@@ -447,13 +447,13 @@ The four slices stand in one column, slice 0 to the north, 11.928 um apart. The 
    * - Dimension
      - um
    * - West strip, die edge to the slices
-     - 48.384
+     - 52.272
    * - Slice width
      - 238.248
    * - East strip for result port buffers
      - 8.424
    * - Top width
-     - 295.056
+     - 298.944
    * - Four slices, 4 x 150.12
      - 600.48
    * - Three channels, 3 x 11.928
@@ -463,7 +463,7 @@ The four slices stand in one column, slice 0 to the north, 11.928 um apart. The 
    * - Top height
      - 639.36
    * - Die area (um2)
-     - 188,647
+     - 191,134
 
 The west strip's width comes from vertical wiring, not from cell area. Its 25,602 cells take about 3,700 um2 after placement, about an eighth of the strip. Every signal between the clients at the middle of the column and the slices, or between the configuration and the clients, runs north or south in the strip: the hashed requests of the four clients (4 x 66 bits, with their set and pipe fields), the configuration bus of 324 bits to every slice and the 260 mask bits into each client's hash, and the clients' own traffic between ports, queues and hash units. In the placed top a horizontal cut through the band of the client queues is crossed by about 1,300 nets (repeaters counted, run ``slc_top_place_2a``).
 
@@ -494,9 +494,9 @@ Across a strip W um wide, M3 (0.036 um pitch), M5 (0.048 um) and the two thirds 
      - 0
      - ``slc_top_place_2``
 
-At 40 and 44 um the overflow lies in the client band, on M3 and M5. At 48 um three of the 421 are vertical; the other 418 are one net, the ``init_done`` output of slice 1, which leaves the slice on its east edge while its register stands in the west strip, so the router crossed the slice instead of going round it through a channel. The local wiring of the client band thus takes about 500 tracks, and 48 um is the narrowest strip tried that routes. It costs 14,900 um2 (8.6%) over a 25 um strip.
+At 40 and 44 um the overflow lies in the client band, on M3 and M5. At 48 um three of the 421 are vertical; the other 418 are one net, the ``init_done`` output of slice 1, which leaves the slice on its east edge while its register stands in the west strip, so the router crossed the slice instead of going round it through a channel. The local wiring of the client band thus takes about 500 tracks, and 48 um is the narrowest strip tried that routes. The routed top's signal wires carried 1.32 times the capacitance of the placement estimate (run ``slc_top_route_4``), so the top's repair before routing now reads them 1.3 times longer. Its buffers and larger drivers left 47 vertical overflows in a band across the whole strip at the middle of the client stack, where the traffic of the clients north and south of it crosses (trial ``slc_top_trial_5c``). The strip is therefore 52 um wide, about 8% more vertical tracks, for 2,490 um2 (1.3%) more die.
 
-The queue macros (8.36 x 28 um) are mirrored so that their pins face east, and they stand near the middle of the strip beside the client pins. The hash units sit beside them, and the walker, ring node and configuration at the north end. The lane registers of each pipe are placed beside their slice pins before global placement, with a register's width free between two for the field select in front of it. Timing-driven placement had pulled them to the middle of the column with the arbiters, which stay there because they close the grant loop with the client queues in one cycle. Placed at the slices they shortened the wiring by 2.8% but left the overflow as it was (run ``slc_top_place_2b``), because the select logic then carries the broadcast instead.
+The queue macros (8.36 x 28 um) are mirrored so that their pins face east, and they stand near the middle of the strip beside the client pins. The hash units sit beside them. The ring node and the ring's status copy stand at the north end under the ring pins, while the placer keeps the walker and most configuration registers near the clients at mid-height (run ``slc_top_route_4``), since their compares and masks feed every client. The lane registers of each pipe are placed beside their slice pins before global placement, with a register's width free between two for the field select in front of it. Timing-driven placement had pulled them to the middle of the column with the arbiters, which stay there because they close the grant loop with the client queues in one cycle. Placed at the slices they shortened the wiring by 2.8% but left the overflow as it was (run ``slc_top_place_2b``), because the select logic then carries the broadcast instead.
 
 The 8 um east strip holds one buffer for each of the 968 result port bits. The slices' east edges would otherwise block M1 to M6 at the die edge. The channels of 12 um between slices hold no logic, only wires and the supply.
 

@@ -43,3 +43,7 @@ slc_slice_eco_1,slc_slice,final,fad1437,8.4,0.0,10.2,0,72,6609,44883,post-route 
 slc_top_eco_4a,slc_top,eco,uncommitted,,,,544,,,,first top ECO on the routed committed flow: 30 clock nets split ahead of the repair; 2823 hold buffers; incremental global route stopped on congestion (GRT-0116)
 slc_top_eco_4_round1,slc_top,eco,6d0a19d,-89.9,-8318,-22.6,0,,,,ECO round 1 on the extraction of the routed top (-469.7 ps before): 647 cells placed and 1272 nets routed; 0 router violations
 slc_top_route_4,slc_top,final,6d0a19d,-101.5,-11828,0.7,0,79,3966,32413,committed flow routed with its two-round post-route ECO; whole sign-off run: setup 382 endpoints; slew 127 pins; clock-pin slew 13 pins; shift rst_n removal -37.4 ps; IR 0.78/0.90%; hold in functional mode met
+slc_top_trial_5a,slc_top,cts,uncommitted,-357.2,-186343,,,,,,place density 0.35 (from 0.60) on the slice views of slc_slice_eco_1; setup read on a fresh global route after the tree (run 4's tree read -354.9 ps and -35978 ps that way); 5544 hold buffers
+slc_top_trial_5b,slc_top,cts,uncommitted,-131.3,-17812,,,,,,as 5a with repair on signal wires 1.3 times the placement estimate; 3119 hold buffers
+slc_top_trial_5c,slc_top,grt,uncommitted,,,,47,,,,place density 0.60 and wire scale 1.3: global route stopped with 47 vertical overflows in a band across the 48 um strip at y = 333 to 338 um (GRT-0116)
+slc_top_trial_5d,slc_top,grt,uncommitted,-53.9,-1592,,0,,,,as 5c with the west strip widened to 52 um (die 298.944 um wide): global route with no overflow; setup read on a fresh global route; 5402 hold buffers

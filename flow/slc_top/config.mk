@@ -34,8 +34,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(wildcard $(TOP_SLICE_DIR)/slc_sli
 # Clock insertion delay of the slice at SS, from its clock pin to the mean
 # arrival at its registers (ps). The slice's views count it into every arc,
 # and the top's tree feeds each slice that much ahead of the top's registers.
-# The figure is sign-off's for the routed slice (run slc_slice_route_2g).
-export SLC_SLICE_INSERTION_PS = 371
+# The figure is sign-off's for the routed slice (run slc_slice_route_5).
+export SLC_SLICE_INSERTION_PS = 380
 # How much later the top's own tree reads on routed wires than on the
 # placement estimate, against the slice spines (run slc_top_route_3e: 57 ps
 # by the flow's measure, 87 ps from the latest slice pin on the extraction)
