@@ -47,3 +47,5 @@ slc_top_trial_5a,slc_top,cts,uncommitted,-357.2,-186343,,,,,,place density 0.35 
 slc_top_trial_5b,slc_top,cts,uncommitted,-131.3,-17812,,,,,,as 5a with repair on signal wires 1.3 times the placement estimate; 3119 hold buffers
 slc_top_trial_5c,slc_top,grt,uncommitted,,,,47,,,,place density 0.60 and wire scale 1.3: global route stopped with 47 vertical overflows in a band across the 48 um strip at y = 333 to 338 um (GRT-0116)
 slc_top_trial_5d,slc_top,grt,uncommitted,-53.9,-1592,,0,,,,as 5c with the west strip widened to 52 um (die 298.944 um wide): global route with no overflow; setup read on a fresh global route; 5402 hold buffers
+slc_slice_route_5,slc_slice,final,a97d4f6,9.2,0.0,9.1,0,76,6569.2,44401,status outputs on the west edge; rebuilt from synthesis; whole sign-off FAIL on 3 scan-enable pins at 322.8 ps slew at FF (electrical) and open on V1.S.3
+slc_top_route_5,slc_top,final,1867fe0,-12.1,-12.1,-10.1,0,129,4067.1,32988,52 um strip and repair on wires x 1.3 with the slice of slc_slice_route_5; routed -59.2 ps before the ECO; whole sign-off: one output path -12.1 ps (SS); hold -3.7 ps (FF); shift removal -10.1 ps (FF); 3 slews; clocks and IR pass

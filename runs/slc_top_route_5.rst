@@ -71,3 +71,116 @@ hold into a queue pointer 3.8 ps short. The flow SDC now keeps those checks
 ``rst_n``, with its setup left to sign-off's functional bound), and on run
 4's final database it reads the same removal miss (-32.6 ps) that the flow
 now repairs.
+
+The run
+-------
+
+``make slc_top-final NUM_CORES=8`` ran the flow of commit 1867fe0 from
+synthesis, on the views of run ``slc_slice_route_5`` (slice insertion at SS
+380 ps, sign-off's figure):
+
+   ==================  ==========  ==================================================
+   Stage               Time        Result
+   ==================  ==========  ==================================================
+   synthesis           0.5 min     22,637 cells, 3,566 flops
+   global placement    3.6 min
+   placement repair    2.9 min
+   clock tree          4.1 min     11 trunk delay stages, 5,284 hold buffers;
+                                   setup +12.6 ps on the scaled estimate
+   global route        3.4 min     0 overflow, 723,060 um
+   detailed route      30.1 min    13,133, 3,245, 2,701, 67, 2, 2, 0 violations
+   ECO, two rounds     about 36 min
+   ==================  ==========  ==================================================
+
+The detailed route took 30 minutes, against 38 in run 4. The ECO's own
+figures, from a new extraction after each round's routing, with both
+corners loaded (SS for setup, the worse corner for hold)::
+
+   ==================  ============  ============  ============
+   Figure              routed        round 1       round 2
+   ==================  ============  ============  ============
+   Setup WNS at SS     -59.15 ps     -19.30 ps     +15.72 ps
+   Setup TNS at SS     -1,081 ps     -32 ps        0
+   Hold WNS            -8.83 ps      -29.78 ps     -3.71 ps
+   Slew over 320 ps    (many)                      3 pins
+   Top registers       791.1 ps      818.4 ps      815.6 ps
+   Slice registers     798.7 ps      814.4 ps      814.4 ps
+   ==================  ============  ============  ============
+
+   round 1  70 slew buffers, 15 resized for setup, 36 hold buffers,
+            157 cells resized in all, 12 clock leaf nets split (leaves up to
+            149.7 ps at SS, the registers that the tree stage no longer
+            buffers); 269 cells placed, 534 nets routed, 0 violations
+   round 2  212 hold buffers (151 endpoints), 4 threshold swaps, 2 clock leaf
+            nets split; 262 cells placed, 513 nets routed, 0 violations
+
+Before the ECO the routed top read -59.2 ps, where run 4 read -469.7 ps and
+-81.7 ns. The hold misses of round 1 came from its twelve leaf splits: the
+new clock nets read without wires in the repair and with wires afterwards,
+and round 2 repaired them. The trunk needed no change in either round.
+
+Sign-off
+--------
+
+``signoff run signoff/slc_top.toml --record`` (eight jobs) on the final
+database::
+
+   setup/func/SS       registers +15.7 ps (u_crossbar.lane0_op[6])
+   output_setup/func/SS  -0.012082 ns, u_core_reset.stage2$_DFF_PN0_/QN to req3_ready; 1 of 1020 endpoints
+   hold/func/FF        -0.00371 ns, flush_ack[2]$_SDFF_PN0_/QN to idle[1]$_SDFF_PN0_/SI; 1 of 10008 endpoints
+   removal/shift/FF    -0.010132 ns, rst_n to u_core_reset.stage2$_DFF_PN0_/RESETN; 1 of 6 endpoints
+   slew/func/SS        3 pins over; worst place16603/Y 0.3403 ns (at most 0.32)
+   clocks              pass (the clock-pin slew of run 4, 85.7 ps, is gone)
+   ir                  0.79% (VDD), 0.90% (VSS)
+   drc                 rule/V1.S.3: 129 markers in the 384 windows that the deck ran (of 1,920)
+   lvs, routing, crossings, constrained, sdc, exceptions, gatesim, equiv, mutants: pass
+
+The verdict was SIGNOFF FAIL only because ``signoff/pending`` still held a
+row for the clocks, which now pass; the row is removed, and what fails is
+what the list names. The IR split check reads 0.811% in the slice and
+0.897% at the top, 1.708% together, within 2%.
+
+The shift mode's removal miss fell from -37.4 ps to -10.1 ps and its hold
+miss into the queue pointer is gone, but the flow still leaves the removal
+check short at FF, and the functional setup miss is a port path: both are
+read against a reference register chosen at the tree stage (below).
+
+Why the ECO read the port path as met
+-------------------------------------
+
+The ECO loads the SDC that the flow saved after the tree stage. Its port
+delays name a reference register that stood at the mean clock arrival on
+the placement wires. Sign-off reads the project's SDC on the routed clocks
+and picks the register again. On the final database, at SS::
+
+   saved SDC                      req3_ready   +28.92 ps   stage2/RESETN removal +76.53 ps
+   flow SDC read again            req3_ready   -12.08 ps   stage2/RESETN removal +40.03 ps
+
+A candidate change to the ECO reads the flow SDC again after the
+extraction, and puts BUFx2 stages in front of any reset-synchronizer pin
+under the hold margin (the resizer mends hold on data pins only). It was
+tried as a third round on the round-2 database, in a scratch build: the
+repair read -10.94 ps of setup and -11.01 ps of hold, then stopped with a
+segmentation fault in ``repair_timing -setup`` (``rsz::VTSwapSpeedMove``,
+``odb::dbInst::swapMaster``, ``grt::GlobalRouter::addDirtyNet``). A session
+without the SDC change, with a 40 ps setup margin, stopped in the same place,
+so the fault is not the SDC's. The change is not in the flow.
+
+Other scripts
+-------------
+
+Flat timing on both final netlists (``make slc_top-flat-timing``)::
+
+   flat_timing slow: setup worst slack -58.9 ps, total negative slack -58.9 ps
+   flat_timing slow: hold worst slack 12.3 ps, total negative slack 0.0 ps
+   flat_timing slow: 7592 paths across slice edges, capture minus launch clock -252.7 to 157.8 ps
+   flat_timing fast: hold worst slack -5.1 ps, total negative slack -19.6 ps
+   flat_timing fast: 7592 paths across slice edges, capture minus launch clock -143.7 to 94.1 ps
+
+The setup miss is the same output path, against the flat script's own port
+reference. The hold misses are six paths from the slices' ``flush_ack``
+registers into the top's ``flush_ack`` registers, whose clocks come up to
+137 ps after the slice register's at FF. The scan shift simulation passed
+on all nine chains of the top and both of the slice. The SLVT share of the
+top is 0% (32,988 cells, LVT and RVT only). The floorplan check of the
+placed top passed all 44 items, the west strip among them at 52.272 um.

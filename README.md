@@ -2,45 +2,45 @@
 
 Bakewell-SLC is the slice-steering and tag-lookup block of a 4 MB system-level cache, in ASAP7 at 800 MHz. Four clients each offer one 64-bit request a cycle. The block queues and hashes each request, maps its virtual slice to one of four physical slices, and steers it through a crossbar to one of eight set-bank pipes, which read sixteen ways of tags and the PLRU state from SRAM macros, pick hit, fill and victim, and answer on their own result links. A walker moves virtual slices between physical slices so that a slice can be powered down, and a register ring on its own 100 MHz clock programs the block. The top level `slc_top` holds four copies of the hardened slice `slc_slice` and 44 SRAM macros in all.
 
-![slc_top after routing and its ECO, run slc_top_route_4](runs/pictures/slc_top_route_4.png)
+![slc_top after routing and its ECO, run slc_top_route_5](runs/pictures/slc_top_route_5.png)
 
-The picture is the routed top after its post-route ECO (run `slc_top_route_4`): the four slice copies in one column, the client queues and the top's logic in the 48 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_eco_1` is in `runs/pictures/slc_slice_eco_1.png`.
+The picture is the routed top after its post-route ECO (run `slc_top_route_5`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_5` is in `runs/pictures/slc_slice_route_5.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice's run is OPEN on one item, 72 DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; everything else passes. The top's run (run `slc_top_route_4`, the flow of commit 6d0a19d) misses setup by 101.5 ps at SS, the slew limit on 127 pins and the clock-pin slew limit on 13, and in shift mode the removal and hold of `rst_n` by up to 37.4 ps; hold in functional mode, IR drop, the crossings and the constraints now pass. Every miss is listed in `signoff/pending`: a second whole run of the top on commit 5cddfad, with that list, ends SIGNOFF OPEN (open: drc, slack, clocks, electrical, levels). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice (run `slc_slice_route_5`) misses the slew limit on three scan-enable pins at FF by 2.8 ps and stays open on DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; setup (+9.2 ps) and hold (+9.1 ps) pass. The top (run `slc_top_route_5`) misses setup at SS by 12.1 ps on one output path, hold at FF by 3.7 ps on one scan input, removal of `rst_n` in shift mode by 10.1 ps at FF, and the slew limit on three pins (worst 340 ps); every register-to-register setup path passes with +15.7 ps, and clock-pin slew, IR drop, crossings and constraints pass. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-The slice figures come from run `slc_slice_eco_1` (the flow of commit fad1437, sign-off run recorded in `runs/signoff.csv`), whose views the top now reads. The top figures come from run `slc_top_route_4`: the flow of commit 6d0a19d from synthesis through routing (`make slc_top-route`, eight threads) and its ECO stage at twelve threads, whose second round was run by hand on the first round's database with the committed script (`SLC_ECO_ROUNDS=2`), then `make slc_top-final` and the whole sign-off run, recorded in `runs/signoff.csv`.
+The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from synthesis on the flow of commit a97d4f6 (the status outputs on the west edge), and its whole sign-off run, recorded in `runs/signoff.csv`. The top figures come from run `slc_top_route_5`: `make slc_top-final` from synthesis on the flow of commit 1867fe0 (eight threads, two ECO rounds), and its whole sign-off run, recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload`, 67f09d8 |
 | Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency`, 67f09d8 |
 | Lookups per cycle, uniform random (no bar) | | 3.971 (seed 1) | bench `+test=random`, 67f09d8 |
-| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +8.4 ps | `slc_slice_eco_1`, fad1437 |
-| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +10.2 ps | `slc_slice_eco_1`, fad1437 |
-| Slew and capacitance, `slc_slice` | within Liberty and SDC | pass | `slc_slice_eco_1`, fad1437 |
-| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.84% | `slc_slice_eco_1`, fad1437 |
-| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.6 ps | `slc_slice_eco_1`, fad1437 |
-| Slice insertion at SS; skew; port skew (no bar) | | 371.6 ps; 81.6 ps; 52.9 ps | `slc_slice_eco_1`, fad1437 |
-| DRC, `slc_slice` | no marker | 72 V1.S.3 markers inside cells | `slc_slice_eco_1`, fad1437 |
-| Setup at SS, `slc_top`, sign-off | WNS at least 0 | -101.5 ps (382 endpoints, 11.8 ns in all) | `slc_top_route_4`, 6d0a19d |
-| Hold, `slc_top`, functional mode | at least 0 | +0.7 ps (FF), +14.1 ps (TT), +28.2 ps (SS) | `slc_top_route_4`, 6d0a19d |
-| Slew at SS, `slc_top` | at most 320 ps | 127 pins over, worst 931 ps | `slc_top_route_4`, 6d0a19d |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | 85.7 ps (13 pins over) | `slc_top_route_4`, 6d0a19d |
-| Shift mode, `slc_top`: removal and hold of `rst_n` | at least 0 | -37.4 ps removal (SS), -3.8 ps hold (FF) | `slc_top_route_4`, 6d0a19d |
-| Flat timing across both levels | | setup -101.5 ps (SS), hold +0.6 ps (FF); skew across slice edges -194.7 to +94.7 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_4` with `slc_slice_eco_1` |
-| Static IR drop inside `slc_top` | at most 1% | 0.78% (VDD), 0.90% (VSS) | `slc_top_route_4`, 6d0a19d |
-| DRC and LVS, `slc_top` | clean | 79 V1.S.3 markers inside cells; LVS passes | `slc_top_route_4`, 6d0a19d |
-| Die of `slc_top` | | 295.056 x 639.36 um (188,647 um2) | `slc_top_route_4`, 6d0a19d |
+| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.2 ps | `slc_slice_route_5`, a97d4f6 |
+| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +9.1 ps | `slc_slice_route_5`, a97d4f6 |
+| Slew and capacitance, `slc_slice` | within Liberty and SDC | 3 scan-enable pins at 322.8 ps (FF) | `slc_slice_route_5`, a97d4f6 |
+| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_5`, a97d4f6 |
+| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 50.4 ps | `slc_slice_route_5`, a97d4f6 |
+| Slice insertion at SS; skew; port skew (no bar) | | 380.0 ps; 80.3 ps; 43.2 ps | `slc_slice_route_5`, a97d4f6 |
+| DRC, `slc_slice` | no marker | 76 V1.S.3 markers inside cells | `slc_slice_route_5`, a97d4f6 |
+| Setup at SS, `slc_top`, sign-off | WNS at least 0 | registers +15.7 ps; one output path -12.1 ps | `slc_top_route_5`, 1867fe0 |
+| Hold, `slc_top`, functional mode | at least 0 | -3.7 ps (FF, one scan input) | `slc_top_route_5`, 1867fe0 |
+| Slew at SS, `slc_top` | at most 320 ps | 3 pins over, worst 340.3 ps | `slc_top_route_5`, 1867fe0 |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | pass | `slc_top_route_5`, 1867fe0 |
+| Shift mode, `slc_top`: removal of `rst_n` | at least 0 | -10.1 ps (FF) | `slc_top_route_5`, 1867fe0 |
+| Flat timing across both levels | | setup -58.9 ps (SS, the same output path), hold -5.1 ps (FF); skew across slice edges -252.7 to +157.8 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_5` with `slc_slice_route_5` |
+| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_5`, 1867fe0 |
+| DRC and LVS, `slc_top` | clean | 129 V1.S.3 markers inside cells (384 of 1,920 windows); LVS passes | `slc_top_route_5`, 1867fe0 |
+| Die of `slc_top` | | 298.944 x 639.36 um (191,134 um2) | `slc_top_route_5`, 1867fe0 |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
-| SLVT share, `slc_slice` | at most 25% | 16.7% of cells | `slc_slice_eco_1`, fad1437 |
+| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_5`, a97d4f6 |
 | Slice utilization and aspect | about 52%, 1.6:1 | 51%, 1.59:1 (die 238.248 x 150.12 um) | `slc_slice_place_2`, 066117d |
-| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_4`, 6d0a19d |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `slc_top_route_4` sign-off run |
+| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_5`, 1867fe0 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the same two survivors) | `slc_top_route_5` sign-off run |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% | `signoff --only coverage` on the frozen RTL |
 
-Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views written from the slice's ECO'd database (run `slc_slice_eco_1`), one corner a session.
+Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views written from the rebuilt slice's database (run `slc_slice_route_5`), one corner a session.
 
 ## Layout of the repository
 
@@ -83,15 +83,14 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass, 28 of 30 and 20 of 20 mutants caught, 99.7% of lines and 99.0% of branches covered). The slice is routed, repaired by a post-route ECO stage, and passes every check of its whole sign-off run but DRC. The top is routed, repaired by its own post-route ECO stage (`flow/slc_top/eco.tcl`) with no router violation, and has its GDS; its whole run passes, among others, bench, coverage, mutants, gate-level simulation, equivalence, placement, macros, grid, routing, LVS, IR drop (0.78% and 0.90%), crossings, constraints, SDC and exceptions, and hold in functional mode at every corner. The IR split (0.84% in the slice and 0.90% at the top, 1.74% together) is within 2%. The scan shift simulation passes on every chain of the final netlists of both levels (3,552 and 3,553 flops in the slice, 3,938 or 3,939 and 475 at the top).
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass, 99.7% of lines and 99.0% of branches covered). The slice is rebuilt from synthesis with its status outputs on the west edge (review finding RV3-5), routed, repaired by its post-route ECO stage, and passes every check of its whole sign-off run but the three slews and DRC. The top, on a 52 um west strip and a repair that reads signal wires 1.3 times the placement estimate, routed with no global-route overflow and no router violation, and after its two ECO rounds passes, among others, bench, coverage, gate-level simulation, equivalence, placement, macros, grid, routing, LVS, IR drop (0.79% and 0.90%), clock-pin slew, crossings, constraints, SDC and exceptions. The IR split (0.81% in the slice and 0.90% at the top, 1.71% together) is within 2%. The scan shift simulation passes on every chain of the final netlists of both levels (3,552 and 3,553 flops in the slice, 3,937 to 3,939 and 475 at the top), and the floorplan check passes on both placed levels (21 and 44 items).
 
 Open, each with its reason in `signoff/pending`:
 
 - DRC at both levels: the deck's V1.S.3 rule (V1 corner to corner under 30 nm) finds markers in both levels, inside cells where two pin vias meet. The technology LEF gives V1 18 nm of spacing, so the router cannot see the rule. Neither level is signed off while they stand.
-- The top misses setup by 101.5 ps at SS (382 endpoints) and the slew limit on 127 pins. Its repair before routing works on a placement estimate that reads 1.32 times less wire capacitance than the routed nets have (the east half of the 48 um strip is congested over most of its height, so the router detours), and the post-route ECO reads stale wires for every net that it changes: its two rounds went from -469.7 ps to -89.9 ps and then -101.5 ps, and do not converge (`runs/slc_top_route_4.rst`). The worst slews are on the slice status nets that cross the slice column (RV3-5). The way on is in the floorplan: more room for the top's logic than the 48 um strip, and the slice status pins on the west edge.
-- Clock-pin slew at the top is 85.7 ps at TT on 13 pins against 60.
-- In shift mode, `rst_n` misses removal at the core reset synchronizer by 37.4 ps and hold into a queue pointer by 3.8 ps at FF; the ECO repairs the functional mode only.
-- Review findings RV3-2 (derate on unshared clock paths), RV3-3 (hold at the slice inputs), RV3-5 (slice outputs on the east edge) and RV3-7 (the plan's rows for the top's IR budget; the routed top itself drops within its 1%) are open; RV3-4 (slice pitch) is closed by the floorplan check.
-- The stage stamps of the slice's synthesis to routing predate changes to its constraint comments and to the stage wrapper, so `make signoff` rebuilds the slice from synthesis; that rebuild has not been run. The slice's ECO stage ran with `make -o slc_slice-route`, and its views with `make -o slc_slice-eco -o slc_slice-final slc_slice-views`. The top's ECO ran its second round by hand (see Status), and its final stage with `make -o slc_top-eco`.
+- The top misses setup by 12.1 ps at SS on one output path, from the core reset synchronizer to `req3_ready`, hold by 3.7 ps at FF on one scan input, and removal of `rst_n` in shift mode by 10.1 ps at FF. Its ECO read the port budgets that the tree stage had computed against a register at the mean clock arrival of the placement wires; read against the routed clocks, as sign-off does, the output path misses by exactly sign-off's 12.1 ps. A third ECO round that reads the flow SDC again stopped with a segmentation fault inside `repair_timing` (a cell swap), with or without that change, so it is not in the flow (`runs/slc_top_route_5.rst`).
+- Three pins at the top exceed the 320 ps slew limit at SS (worst 340.3 ps), and three scan-enable pins in the slice at FF (322.8 ps, a BUFx24 that the slice ECO cannot step up further).
+- Flat timing on the final netlists reads hold -5.1 ps at FF on six paths from the slices' `flush_ack` outputs into the top's registers, where the top's own run reads them met through the slice views.
+- Review findings RV3-2 (derate on unshared clock paths), RV3-3 (hold at the slice inputs) and RV3-7 (the plan's rows for the top's IR budget; the routed top itself drops within its 1%) are open; RV3-4 (slice pitch) and RV3-5 (slice outputs on the west edge) are closed, and the floorplan check holds both.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - Two mutants survive, neither reachable from the ports: bit 2 of the PLRU clearing row during initialization, and bit 4 of the parity error counter. The bench cannot inject tag parity errors, so the parity path is covered only by the reference model's tests.
