@@ -49,3 +49,4 @@ slc_top_trial_5c,slc_top,grt,uncommitted,,,,47,,,,place density 0.60 and wire sc
 slc_top_trial_5d,slc_top,grt,uncommitted,-53.9,-1592,,0,,,,as 5c with the west strip widened to 52 um (die 298.944 um wide): global route with no overflow; setup read on a fresh global route; 5402 hold buffers
 slc_slice_route_5,slc_slice,final,a97d4f6,9.2,0.0,9.1,0,76,6569.2,44401,status outputs on the west edge; rebuilt from synthesis; whole sign-off FAIL on 3 scan-enable pins at 322.8 ps slew at FF (electrical) and open on V1.S.3
 slc_top_route_5,slc_top,final,1867fe0,-12.1,-12.1,-10.1,0,129,4067.1,32988,52 um strip and repair on wires x 1.3 with the slice of slc_slice_route_5; routed -59.2 ps before the ECO; whole sign-off: one output path -12.1 ps (SS); hold -3.7 ps (FF); shift removal -10.1 ps (FF); 3 slews; clocks and IR pass
+slc_top_route_5_eco3,slc_top,eco,uncommitted,6.8,0.0,5.3,,,,,trial third ECO round on the round-2 database: flow SDC read again and incremental global routing; ECO's own figures after routing (both corners loaded); 2 slews at 322.5 and 320.1 ps; not taken to sign-off. Without incremental routing the round stopped with a segmentation fault in repair_timing

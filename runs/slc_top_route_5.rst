@@ -156,15 +156,38 @@ and picks the register again. On the final database, at SS::
    saved SDC                      req3_ready   +28.92 ps   stage2/RESETN removal +76.53 ps
    flow SDC read again            req3_ready   -12.08 ps   stage2/RESETN removal +40.03 ps
 
-A candidate change to the ECO reads the flow SDC again after the
-extraction, and puts BUFx2 stages in front of any reset-synchronizer pin
-under the hold margin (the resizer mends hold on data pins only). It was
+A change to the ECO reads the flow SDC again after the extraction. It was
 tried as a third round on the round-2 database, in a scratch build: the
 repair read -10.94 ps of setup and -11.01 ps of hold, then stopped with a
 segmentation fault in ``repair_timing -setup`` (``rsz::VTSwapSpeedMove``,
 ``odb::dbInst::swapMaster``, ``grt::GlobalRouter::addDirtyNet``). A session
 without the SDC change, with a 40 ps setup margin, stopped in the same place,
-so the fault is not the SDC's. The change is not in the flow.
+so the fault is not the SDC's. Two cell swaps made by hand in a session of
+their own did not stop.
+
+With ``global_route -start_incremental`` ahead of the repair and
+``-end_incremental`` in place of the full global route, the third round ran
+through (scratch build, six threads). Its repair put in 6 hold buffers and
+one clock leaf split and resized 16 cells, and the detailed router ended
+with no violation (9,948, 184, 72, 0 markers). Its own figures after routing,
+on a new extraction with both corners loaded::
+
+   worst slack max 6.81    worst slack min 5.27    tns max 0.00
+   place17459/Y  320.00  322.53  -2.53 (VIOLATED)
+   place16844/Y  320.00  320.12  -0.12 (VIOLATED)
+
+The slews of the repair session read 450 to 1,055 ps on nets that the
+extraction had under 320 ps, which suggests that the incremental global
+router's parasitics replaced the extracted ones for the repair; the driver
+step-up then changed nothing on those nets. This was not looked into
+further. A step that put BUFx2 stages in front of reset-synchronizer pins
+under the hold margin was in the trial script too, but never acted, and is
+not kept.
+
+The ECO stage now reads the flow SDC again, routes incrementally and runs
+three rounds. It has not yet run from the routed database with these
+changes, and the third round above was not taken to a final database or
+sign-off, so the figures of this run are those of the two-round stage.
 
 Other scripts
 -------------

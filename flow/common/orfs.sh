@@ -93,11 +93,12 @@ case $stage in
     cp "$results/5_4_eco.sdc" "$build/eco.sdc"
     ;;
   top_eco)
-    # The top's ECO (flow/slc_top/eco.tcl), in the same two sessions, in two
-    # rounds: the second repairs on the extraction of the first one's result,
-    # since the repair reads stale wires for every net that it changes.
-    # SLC_ECO_ROUNDS=2 resumes from a saved eco.odb.
-    for round in ${SLC_ECO_ROUNDS:-1 2}; do
+    # The top's ECO (flow/slc_top/eco.tcl), in the same two sessions, in
+    # three rounds: each repairs on the extraction of the one before, since
+    # the repair reads stale wires for every net that it changes. Run
+    # slc_top_route_5 needed the third to close.
+    # SLC_ECO_ROUNDS="2 3" resumes from a saved eco.odb.
+    for round in ${SLC_ECO_ROUNDS:-1 2 3}; do
       from=eco
       if [ "$round" = 1 ]; then
         from=route

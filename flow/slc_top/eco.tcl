@@ -44,7 +44,22 @@ if {$::env(SLC_ECO_STEP) eq "extract"} {
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $route_spef
 }
+
+# Port budgets on the routed clocks
+# The saved SDC holds the port delays of the tree stage, against a register
+# that stood at the mean clock arrival on placement wires. Sign-off takes the
+# mean from the routed clocks, so the flow SDC is read again here. On the
+# final database of run slc_top_route_5 the path from the core reset
+# synchronizer to req3_ready read +28.9 ps with the saved SDC and -12.1 ps
+# with the flow SDC read again, as at sign-off.
+set ::clock_tree_built 1
+read_sdc $::env(SLC_SDC)
 report_eco "routed top"
+
+# Incremental global routing from here on. Without it, a third round on the
+# database of run slc_top_route_5 stopped with a segmentation fault in
+# repair_timing (grt::GlobalRouter::addDirtyNet, called from a cell swap).
+global_route -start_incremental
 
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -455,9 +470,9 @@ dict for {name net} $open_nets {
 puts "eco: [llength $moved] cells placed, $open_count nets to route"
 
 # Global route
-# Only the nets without wires are routed; every other net keeps its guides
-# from the first global route, which match its wires.
-global_route -congestion_iterations 30 -verbose
+# Only the nets that the edits made dirty are routed; every other net keeps
+# its guides from the first global route, which match its wires.
+global_route -end_incremental -congestion_iterations 30 -verbose
 
 # Detailed route
 # The clock nets' double-spacing rule is set aside while routing, as in the

@@ -88,7 +88,7 @@ Closed at this commit: the specification, interface and integration documents, t
 Open, each with its reason in `signoff/pending`:
 
 - DRC at both levels: the deck's V1.S.3 rule (V1 corner to corner under 30 nm) finds markers in both levels, inside cells where two pin vias meet. The technology LEF gives V1 18 nm of spacing, so the router cannot see the rule. Neither level is signed off while they stand.
-- The top misses setup by 12.1 ps at SS on one output path, from the core reset synchronizer to `req3_ready`, hold by 3.7 ps at FF on one scan input, and removal of `rst_n` in shift mode by 10.1 ps at FF. Its ECO read the port budgets that the tree stage had computed against a register at the mean clock arrival of the placement wires; read against the routed clocks, as sign-off does, the output path misses by exactly sign-off's 12.1 ps. A third ECO round that reads the flow SDC again stopped with a segmentation fault inside `repair_timing` (a cell swap), with or without that change, so it is not in the flow (`runs/slc_top_route_5.rst`).
+- The top misses setup by 12.1 ps at SS on one output path, from the core reset synchronizer to `req3_ready`, hold by 3.7 ps at FF on one scan input, and removal of `rst_n` in shift mode by 10.1 ps at FF. Its ECO read the port budgets that the tree stage had computed against a register at the mean clock arrival of the placement wires; read against the routed clocks, as sign-off does, the output path misses by exactly sign-off's 12.1 ps. A third ECO round that reads the flow SDC again stopped with a segmentation fault inside `repair_timing` (a cell swap), with or without that change; with incremental global routing it ran through, and read +6.8 ps of setup, +5.3 ps of hold and two slews at 322.5 and 320.1 ps by its own measure. The ECO stage now does both in three rounds, but has not yet run from the routed database that way, and that third round was not taken to sign-off (`runs/slc_top_route_5.rst`).
 - Three pins at the top exceed the 320 ps slew limit at SS (worst 340.3 ps), and three scan-enable pins in the slice at FF (322.8 ps, a BUFx24 that the slice ECO cannot step up further).
 - Flat timing on the final netlists reads hold -5.1 ps at FF on six paths from the slices' `flush_ack` outputs into the top's registers, where the top's own run reads them met through the slice views.
 - Review findings RV3-2 (derate on unshared clock paths), RV3-3 (hold at the slice inputs) and RV3-7 (the plan's rows for the top's IR budget; the routed top itself drops within its 1%) are open; RV3-4 (slice pitch) and RV3-5 (slice outputs on the west edge) are closed, and the floorplan check holds both.
