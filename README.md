@@ -92,5 +92,6 @@ Open, each with its reason in `signoff/pending`:
 - Three pins at the top exceed the 320 ps slew limit at SS (worst 340.3 ps), and three scan-enable pins in the slice at FF (322.8 ps, a BUFx24 that the slice ECO cannot step up further).
 - Flat timing on the final netlists reads hold -5.1 ps at FF on six paths from the slices' `flush_ack` outputs into the top's registers, where the top's own run reads them met through the slice views.
 - Review findings RV3-2 (derate on unshared clock paths), RV3-3 (hold at the slice inputs) and RV3-7 (the plan's rows for the top's IR budget; the routed top itself drops within its 1%) are open; RV3-4 (slice pitch) and RV3-5 (slice outputs on the west edge) are closed, and the floorplan check holds both.
+- `make signoff` has not been run as one command from a clean checkout. Both levels were rebuilt from synthesis by its targets one at a time (`make slc_slice-views`, `make slc_top-final`), then each level's whole sign-off run and the check scripts.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - Two mutants survive, neither reachable from the ports: bit 2 of the PLRU clearing row during initialization, and bit 4 of the parity error counter. The bench cannot inject tag parity errors, so the parity path is covered only by the reference model's tests.
