@@ -50,3 +50,4 @@ slc_top_trial_5d,slc_top,grt,uncommitted,-53.9,-1592,,0,,,,as 5c with the west s
 slc_slice_route_5,slc_slice,final,a97d4f6,9.2,0.0,9.1,0,76,6569.2,44401,status outputs on the west edge; rebuilt from synthesis; whole sign-off FAIL on 3 scan-enable pins at 322.8 ps slew at FF (electrical) and open on V1.S.3
 slc_top_route_5,slc_top,final,1867fe0,-12.1,-12.1,-10.1,0,129,4067.1,32988,52 um strip and repair on wires x 1.3 with the slice of slc_slice_route_5; routed -59.2 ps before the ECO; whole sign-off: one output path -12.1 ps (SS); hold -3.7 ps (FF); shift removal -10.1 ps (FF); 3 slews; clocks and IR pass
 slc_top_route_5_eco3,slc_top,eco,uncommitted,6.8,0.0,5.3,,,,,trial third ECO round on the round-2 database: flow SDC read again and incremental global routing; ECO's own figures after routing (both corners loaded); 2 slews at 322.5 and 320.1 ps; not taken to sign-off. Without incremental routing the round stopped with a segmentation fault in repair_timing
+slc_top_route_5_eco,slc_top,final,35088f4,12.6,0.0,4.5,0,132,4057.4,32860,three-round ECO stage (port budgets read again, incremental global routing) rerun from the routed database of slc_top_route_5: whole sign-off meets every timing check; 6 slews up to 329.2 ps

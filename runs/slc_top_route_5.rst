@@ -184,10 +184,63 @@ further. A step that put BUFx2 stages in front of reset-synchronizer pins
 under the hold margin was in the trial script too, but never acted, and is
 not kept.
 
+The three-round ECO stage
+-------------------------
+
 The ECO stage now reads the flow SDC again, routes incrementally and runs
-three rounds. It has not yet run from the routed database with these
-changes, and the third round above was not taken to a final database or
-sign-off, so the figures of this run are those of the two-round stage.
+three rounds (commit 35088f4). ``make slc_top-final NUM_CORES=10`` reran it
+from this run's routed database (every earlier stage was up to date), then
+the final stage. The ECO's own figures after each round's routing:
+
+   ==================  ============  ============  ============  ============
+   Figure              routed        round 1       round 2       round 3
+   ==================  ============  ============  ============  ============
+   Setup WNS at SS     -59.15 ps     -6.92 ps      +12.43 ps     +12.62 ps
+   Hold WNS            -8.83 ps      -17.79 ps     +3.79 ps      +4.55 ps
+   Slew over 320 ps                                10 pins       6 pins
+   ==================  ============  ============  ============  ============
+
+   round 1  36 hold buffers, 12 clock leaf nets split; 269 cells placed,
+            534 nets routed (10,497 markers after the first pass, then 0)
+   round 2  79 hold buffers, 1 leaf split; 111 cells placed, 217 nets
+   round 3  9 hold buffers, 1 leaf split; 17 cells placed, 35 nets
+
+The stage took 49 minutes. With incremental routing the detailed router
+rips up more than the edited nets (about 10,000 markers after its first
+pass in round 1, against 19,924 for the same round of run 4 without it),
+and round 1 ended at -6.9 ps where the full global route had left -19.3 ps.
+The slews over 320 ps, all on repeaters that drive long strip wires, are
+not mended in rounds 2 and 3: the repair session reads them through the
+incremental router's parasitics, and its driver step-up and
+``repair_design`` leave them.
+
+Sign-off of the three-round database (``signoff run signoff/slc_top.toml
+--record``)::
+
+   setup/func          +12.6 ps at SS (u_config.set_mask[54] to u_config.set_mask[214]); every port path met
+   hold/func           +29.3 ps (SS), +15.9 ps (TT), +4.5 ps (FF)
+   hold/shift          +7.9 ps at FF, removal of rst_n at u_core_reset.stage2
+   slew/func/SS        6 pins over; worst place16954/Y 0.3292 ns (at most 0.32)
+   clocks              pass
+   ir                  0.79% (VDD), 0.90% (VSS)
+   drc                 rule/V1.S.3: 132 markers in 384 of 1,920 windows
+   lvs, routing, crossings, constrained, sdc, exceptions, gatesim, mutants: pass
+
+The verdict was SIGNOFF FAIL only on the pending row for the slack, under
+which nothing failed any more. So every timing check of the top passes in both modes at every corner, and
+the slack row of ``signoff/pending`` is removed. The scan shift simulation
+passed on all nine chains, and the top has 32,860 cells, none of them SLVT.
+Flat timing on the new netlist::
+
+   flat_timing slow: setup worst slack -26.7 ps, total negative slack -26.7 ps
+   flat_timing slow: hold worst slack 2.7 ps, total negative slack 0.0 ps
+   flat_timing slow: 7592 paths across slice edges, capture minus launch clock -240.8 to 153.9 ps
+   flat_timing fast: hold worst slack -7.3 ps, total negative slack -17.0 ps
+   flat_timing fast: 7592 paths across slice edges, capture minus launch clock -133.7 to 90.0 ps
+
+Flat timing times the ports against its own reference and the slices
+through their netlists and SPEF, where sign-off reads the slices' views;
+its misses are listed under ``flat_timing`` in ``signoff/pending``.
 
 Other scripts
 -------------

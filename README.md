@@ -8,9 +8,9 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_5`): 
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice (run `slc_slice_route_5`) misses the slew limit on three scan-enable pins at FF by 2.8 ps and stays open on DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; setup (+9.2 ps) and hold (+9.1 ps) pass. The top (run `slc_top_route_5`) misses setup at SS by 12.1 ps on one output path, hold at FF by 3.7 ps on one scan input, removal of `rst_n` in shift mode by 10.1 ps at FF, and the slew limit on three pins (worst 340 ps); every register-to-register setup path passes with +15.7 ps, and clock-pin slew, IR drop, crossings and constraints pass. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice (run `slc_slice_route_5`) misses the slew limit on three scan-enable pins at FF by 2.8 ps and stays open on DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; setup (+9.2 ps) and hold (+9.1 ps) pass. The top (run `slc_top_route_5`, after its three-round ECO) passes every timing check in both modes at every corner (setup +12.6 ps at SS, hold +4.5 ps at FF), clock-pin slew, IR drop, crossings and constraints, and misses the slew limit on six pins (worst 329.2 ps) and DRC on the same V1 rule. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from synthesis on the flow of commit a97d4f6 (the status outputs on the west edge), and its whole sign-off run, recorded in `runs/signoff.csv`. The top figures come from run `slc_top_route_5`: `make slc_top-final` from synthesis on the flow of commit 1867fe0 (eight threads, two ECO rounds), and its whole sign-off run, recorded in `runs/signoff.csv`.
+The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from synthesis on the flow of commit a97d4f6 (the status outputs on the west edge), and its whole sign-off run, recorded in `runs/signoff.csv`. The top figures come from run `slc_top_route_5`: `make slc_top-final` from synthesis through routing on the flow of commit 1867fe0 (eight threads), then the ECO stage of commit 35088f4 (three rounds, ten threads) and the final stage, and its whole sign-off run, recorded in `runs/signoff.csv`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -24,19 +24,19 @@ The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from
 | Clock-pin slew at TT, `slc_slice` | at most 60 ps | 50.4 ps | `slc_slice_route_5`, a97d4f6 |
 | Slice insertion at SS; skew; port skew (no bar) | | 380.0 ps; 80.3 ps; 43.2 ps | `slc_slice_route_5`, a97d4f6 |
 | DRC, `slc_slice` | no marker | 76 V1.S.3 markers inside cells | `slc_slice_route_5`, a97d4f6 |
-| Setup at SS, `slc_top`, sign-off | WNS at least 0 | registers +15.7 ps; one output path -12.1 ps | `slc_top_route_5`, 1867fe0 |
-| Hold, `slc_top`, functional mode | at least 0 | -3.7 ps (FF, one scan input) | `slc_top_route_5`, 1867fe0 |
-| Slew at SS, `slc_top` | at most 320 ps | 3 pins over, worst 340.3 ps | `slc_top_route_5`, 1867fe0 |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | pass | `slc_top_route_5`, 1867fe0 |
-| Shift mode, `slc_top`: removal of `rst_n` | at least 0 | -10.1 ps (FF) | `slc_top_route_5`, 1867fe0 |
-| Flat timing across both levels | | setup -58.9 ps (SS, the same output path), hold -5.1 ps (FF); skew across slice edges -252.7 to +157.8 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_5` with `slc_slice_route_5` |
-| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_5`, 1867fe0 |
-| DRC and LVS, `slc_top` | clean | 129 V1.S.3 markers inside cells (384 of 1,920 windows); LVS passes | `slc_top_route_5`, 1867fe0 |
-| Die of `slc_top` | | 298.944 x 639.36 um (191,134 um2) | `slc_top_route_5`, 1867fe0 |
+| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +12.6 ps | `slc_top_route_5`, 35088f4 |
+| Hold, `slc_top`, functional mode | at least 0 | +4.5 ps (FF), +15.9 ps (TT), +29.3 ps (SS) | `slc_top_route_5`, 35088f4 |
+| Slew at SS, `slc_top` | at most 320 ps | 6 pins over, worst 329.2 ps | `slc_top_route_5`, 35088f4 |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | pass | `slc_top_route_5`, 35088f4 |
+| Shift mode, `slc_top`: hold and removal | at least 0 | +7.9 ps (FF, removal of `rst_n`) | `slc_top_route_5`, 35088f4 |
+| Flat timing across both levels | | setup -26.7 ps (SS, one output path), hold -7.3 ps (FF, across slice edges); skew across slice edges -240.8 to +153.9 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_5` with `slc_slice_route_5` |
+| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_5`, 35088f4 |
+| DRC and LVS, `slc_top` | clean | 132 V1.S.3 markers inside cells (384 of 1,920 windows); LVS passes | `slc_top_route_5`, 35088f4 |
+| Die of `slc_top` | | 298.944 x 639.36 um (191,134 um2) | `slc_top_route_5`, 35088f4 |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
 | SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_5`, a97d4f6 |
 | Slice utilization and aspect | about 52%, 1.6:1 | 51%, 1.59:1 (die 238.248 x 150.12 um) | `slc_slice_place_2`, 066117d |
-| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_5`, 1867fe0 |
+| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_5`, 35088f4 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the same two survivors) | `slc_top_route_5` sign-off run |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% | `signoff --only coverage` on the frozen RTL |
 
@@ -83,14 +83,14 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass, 99.7% of lines and 99.0% of branches covered). The slice is rebuilt from synthesis with its status outputs on the west edge (review finding RV3-5), routed, repaired by its post-route ECO stage, and passes every check of its whole sign-off run but the three slews and DRC. The top, on a 52 um west strip and a repair that reads signal wires 1.3 times the placement estimate, routed with no global-route overflow and no router violation, and after its two ECO rounds passes, among others, bench, coverage, gate-level simulation, equivalence, placement, macros, grid, routing, LVS, IR drop (0.79% and 0.90%), clock-pin slew, crossings, constraints, SDC and exceptions. The IR split (0.81% in the slice and 0.90% at the top, 1.71% together) is within 2%. The scan shift simulation passes on every chain of the final netlists of both levels (3,552 and 3,553 flops in the slice, 3,937 to 3,939 and 475 at the top), and the floorplan check passes on both placed levels (21 and 44 items).
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass, 99.7% of lines and 99.0% of branches covered). The slice is rebuilt from synthesis with its status outputs on the west edge (review finding RV3-5), routed, repaired by its post-route ECO stage, and passes every check of its whole sign-off run but the three slews and DRC. The top, on a 52 um west strip and a repair that reads signal wires 1.3 times the placement estimate, routed with no global-route overflow and no router violation, and after its three ECO rounds passes, among others, every timing check in both modes, bench, coverage, gate-level simulation, equivalence, placement, macros, grid, routing, LVS, IR drop (0.79% and 0.90%), clock-pin slew, crossings, constraints, SDC and exceptions. The IR split (0.81% in the slice and 0.90% at the top, 1.71% together) is within 2%. The scan shift simulation passes on every chain of the final netlists of both levels (3,552 and 3,553 flops in the slice, 3,937 to 3,939 and 475 at the top), and the floorplan check passes on both placed levels (21 and 44 items).
 
 Open, each with its reason in `signoff/pending`:
 
 - DRC at both levels: the deck's V1.S.3 rule (V1 corner to corner under 30 nm) finds markers in both levels, inside cells where two pin vias meet. The technology LEF gives V1 18 nm of spacing, so the router cannot see the rule. Neither level is signed off while they stand.
-- The top misses setup by 12.1 ps at SS on one output path, from the core reset synchronizer to `req3_ready`, hold by 3.7 ps at FF on one scan input, and removal of `rst_n` in shift mode by 10.1 ps at FF. Its ECO read the port budgets that the tree stage had computed against a register at the mean clock arrival of the placement wires; read against the routed clocks, as sign-off does, the output path misses by exactly sign-off's 12.1 ps. A third ECO round that reads the flow SDC again stopped with a segmentation fault inside `repair_timing` (a cell swap), with or without that change; with incremental global routing it ran through, and read +6.8 ps of setup, +5.3 ps of hold and two slews at 322.5 and 320.1 ps by its own measure. The ECO stage now does both in three rounds, but has not yet run from the routed database that way, and that third round was not taken to sign-off (`runs/slc_top_route_5.rst`).
-- Three pins at the top exceed the 320 ps slew limit at SS (worst 340.3 ps), and three scan-enable pins in the slice at FF (322.8 ps, a BUFx24 that the slice ECO cannot step up further).
-- Flat timing on the final netlists reads hold -5.1 ps at FF on six paths from the slices' `flush_ack` outputs into the top's registers, where the top's own run reads them met through the slice views.
+- Timing of the top is closed by its three-round ECO. After two rounds it had missed setup by 12.1 ps on one output path, hold by 3.7 ps and the shift-mode removal of `rst_n` by 10.1 ps, because the ECO read the port budgets that the tree stage had computed against the placement wires. A third ECO round that reads the flow SDC again stopped with a segmentation fault inside `repair_timing` (a cell swap), with or without that change; with incremental global routing it ran through. The ECO stage now does both in three rounds, and its rerun from the routed database gave the figures above (`runs/slc_top_route_5.rst`).
+- Six pins at the top exceed the 320 ps slew limit at SS (worst 329.2 ps, repeaters on long strip wires that the incremental ECO rounds leave), and three scan-enable pins in the slice at FF (322.8 ps, a BUFx24 that the slice ECO cannot step up further).
+- Flat timing on the final netlists reads setup -26.7 ps at SS on the output path to `req3_ready` against its own port reference, and hold -7.3 ps at FF on paths across slice edges (a lane register into slice 3's input FIFO, slice outputs into the top's registers), which sign-off, reading the slice views, finds met.
 - Review findings RV3-2 (derate on unshared clock paths), RV3-3 (hold at the slice inputs) and RV3-7 (the plan's rows for the top's IR budget; the routed top itself drops within its 1%) are open; RV3-4 (slice pitch) and RV3-5 (slice outputs on the west edge) are closed, and the floorplan check holds both.
 - `make signoff` has not been run as one command from a clean checkout. Both levels were rebuilt from synthesis by its targets one at a time (`make slc_slice-views`, `make slc_top-final`), then each level's whole sign-off run and the check scripts.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
