@@ -227,8 +227,10 @@ Sign-off of the three-round database (``signoff run signoff/slc_top.toml
    lvs, routing, crossings, constrained, sdc, exceptions, gatesim, mutants: pass
 
 The verdict was SIGNOFF FAIL only on the pending row for the slack, under
-which nothing failed any more. So every timing check of the top passes in both modes at every corner, and
-the slack row of ``signoff/pending`` is removed. The scan shift simulation
+which nothing failed any more. So every timing check of the top passes in
+both modes at every corner, and the slack row of ``signoff/pending`` is
+removed; with it gone, ``signoff run --only slack,electrical`` passes slack
+and leaves electrical open. The scan shift simulation
 passed on all nine chains, and the top has 32,860 cells, none of them SLVT.
 Flat timing on the new netlist::
 
