@@ -88,7 +88,8 @@ slc_slice-grt: slc_slice-cts
 slc_slice-route: slc_slice-grt
 	$(STAGE) --name $@ --stamp $(SLICE)/route.hash \
 	  --output $(SLICE)/route.odb \
-	  $(addprefix --input ,$(SLICE)/grt.odb $(SLICE)/grt.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON)) \
+	  $(addprefix --input ,$(SLICE)/grt.odb $(SLICE)/grt.sdc $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) $(FLOW_COMMON) \
+	    flow/scripts/v1_rule.tcl) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:route \
 	  -- flow/common/orfs.sh slc_slice route
@@ -98,7 +99,7 @@ slc_slice-eco: slc_slice-route
 	$(STAGE) --name $@ --stamp $(SLICE)/eco.hash \
 	  --output $(SLICE)/eco.odb --output $(SLICE)/eco.sdc \
 	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE)/route.guide $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) \
-	    $(FLOW_COMMON) flow/scripts/eco.tcl) \
+	    $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/slew_repeaters.tcl flow/scripts/v1_rule.tcl) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:eco \
 	  -- flow/common/orfs.sh slc_slice eco

@@ -76,6 +76,8 @@ case $stage in
     cp "$build/grt.sdc" "$results/5_1_grt.sdc"
     cp "$build/route.guide" "$results/route.guide"
     rm -f "$results"/5_2_* "$results"/5_3_* "$results"/5_route.*
+    # The V1 cut spacing of the DRC deck for the router (flow/scripts/v1_rule.tcl)
+    export PRE_DETAIL_ROUTE_TCL="$root/flow/scripts/v1_rule.tcl"
     orfs "$DONT_USE_LAYOUT" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
     cp "$results/5_route.odb" "$build/route.odb"
     cp "$results/5_route.sdc" "$build/route.sdc"

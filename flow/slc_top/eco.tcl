@@ -219,6 +219,12 @@ dict for {name net} $weak_nets {
   puts [format "eco: net %s, %s %s to %s, %.0f ps" $name [get_full_name $driver] $start $master [worst_slew $net]]
 }
 
+# Repeaters where the step-up falls short on the extracted wire
+# (flow/scripts/slew_repeaters.tcl). They come before the repairs, which
+# read their new nets without wires until the next extraction.
+source $::env(SLC_ROOT)/flow/scripts/slew_repeaters.tcl
+slew_repeaters [dict keys $weak_nets] $slew_target 20 BUFx4_ASAP7_75t_R
+
 # Buffers for the rest. Registers and clock gates keep their size: a larger
 # one would move and take its clock net with it.
 set_dont_use {SDFH* DFFH* ICG*}
@@ -485,6 +491,7 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
+source $::env(SLC_ROOT)/flow/scripts/v1_rule.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
