@@ -39,7 +39,9 @@ slc_top-netlist:
 	      NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys && \
 	    cp $(TOP)/orfs/results/asap7/slc_top/base/1_2_yosys.v $(TOP)/synth.v'
 
-slc_top-synth:
+# The top reads the slice views from synthesis on, so they come first, also
+# under make -j.
+slc_top-synth: slc_slice-views
 	@test -n "$(strip $(TOP_RTL))" || { echo "slc_top: no RTL list (design.json or TOP_RTL)"; exit 1; }
 	SLC_RTL_FILES="$(TOP_RTL)" $(STAGE) --name $@ --stamp $(TOP)/synth.hash \
 	  --output $(TOP)/synth.odb --output $(TOP)/synth.v \
