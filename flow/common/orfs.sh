@@ -17,7 +17,7 @@ reports=$work/reports/asap7/$level/base
 mkdir -p "$results" "$build"
 
 orfs() {
-  make --no-print-directory -C "$FLOW_HOME" \
+  make -j1 --no-print-directory -C "$FLOW_HOME" \
     DESIGN_CONFIG="$root/flow/$level/config.mk" \
     WORK_HOME="$work" \
     NUM_CORES="$NUM_CORES" \

@@ -20,7 +20,7 @@ SLC_REPORT_DIR=$out \
 SLC_REPORT_ODB=$build/$stage.odb \
 SLC_REPORT_SPEF=$build/$stage.spef \
 SLC_REPORT_SDC=$root/constraints/$level.func.sdc \
-make --no-print-directory -C "$FLOW_HOME" \
+make -j1 --no-print-directory -C "$FLOW_HOME" \
   DESIGN_CONFIG="$root/flow/$level/config.mk" \
   WORK_HOME="$build/orfs" \
   NUM_CORES="$NUM_CORES" \

@@ -35,7 +35,7 @@ slc_top-netlist:
 	  $(addprefix --input ,$(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(FLOW_COMMON) $(SYNTH_SCRIPTS)) \
 	  --setting "dont_use=$(DONT_USE_SYNTH)" \
 	  -- sh -c 'rm -f $(TOP)/orfs/results/asap7/slc_top/base/1_* && \
-	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLC_ROOT)/$(TOP_CONFIG) WORK_HOME=$(SLC_ROOT)/$(TOP)/orfs \
+	    $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SLC_ROOT)/$(TOP_CONFIG) WORK_HOME=$(SLC_ROOT)/$(TOP)/orfs \
 	      NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE_SYNTH)" do-yosys-canonicalize do-yosys && \
 	    cp $(TOP)/orfs/results/asap7/slc_top/base/1_2_yosys.v $(TOP)/synth.v'
 
