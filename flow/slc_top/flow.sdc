@@ -40,3 +40,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 } else {
   set_clock_latency [expr {-$::env(SLC_SLICE_INSERTION_PS)}] [get_pins u_slice*/clk]
 }
+
+# Hold across the slices' edges
+# Each slice view's arcs already carry the slice's own 5% late derate, and the
+# top derates them again, so a slice output reaches a top register earlier
+# than the view says: on run slc_top_route_5 the path from slice 1's idle
+# output read +8.0 ps of hold through the view and -7.3 ps in flat timing,
+# 15.4 ps apart in the slice's arc. The views' hold checks at the slice inputs
+# read about 10 ps short of flat timing as well (lane 1 into slice 3's input
+# FIFO, +7.1 ps against -2.6 ps). The flow therefore times the slices' arcs
+# 10% early and their clock pins with 10 ps more hold uncertainty, so that
+# its hold repair covers what flat timing finds. Setup is left as it is.
+set slice_cells [get_cells -filter "ref_name == slc_slice" *]
+set_timing_derate -early -cell_delay 0.90 $slice_cells
+set_clock_uncertainty -hold 20 [get_pins -of_objects $slice_cells -filter "lib_pin_name == clk"]
