@@ -10,7 +10,8 @@
 #
 # slew_repeaters takes each net that still reads over the target on its
 # extracted wire after the step-up, splits its loads into two groups by
-# location (two-means), and gives the group farther from the driver a
+# location (two-means, or by distance from the driver for eight loads or
+# more), and gives the group farther from the driver a
 # repeater of its own halfway between the driver and that group's centre,
 # fed from the net itself. A net of one load gets the repeater halfway to
 # that load. Clock nets (split by the top's leaf step), nets with a port and
@@ -82,6 +83,39 @@ proc slew_rep_groups {sinks} {
   return [list $groups $centres]
 }
 
+# A net of many loads splits by distance from its driver, the farther half
+# apart: two-means split the scan-enable net of the slice into 52 and 5 loads.
+proc slew_rep_halves {sinks dx dy} {
+  set ranked {}
+  foreach sink $sinks {
+    lassign [slew_rep_location $sink] x y
+    lappend ranked [list [expr {abs($x - $dx) + abs($y - $dy)}] $sink]
+  }
+  set ranked [lsort -real -index 0 $ranked]
+  set half [expr {[llength $ranked] / 2}]
+  set near {}
+  set far {}
+  foreach entry [lrange $ranked 0 [expr {$half - 1}]] {
+    lappend near [lindex $entry 1]
+  }
+  foreach entry [lrange $ranked $half end] {
+    lappend far [lindex $entry 1]
+  }
+  return [list $near $far]
+}
+
+proc slew_rep_centre {sinks} {
+  set sx 0.0
+  set sy 0.0
+  foreach sink $sinks {
+    lassign [slew_rep_location $sink] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [expr {max(1, [llength $sinks])}]
+  return [list [expr {$sx / $count}] [expr {$sy / $count}]]
+}
+
 # Worst slew at any pin of a net, on the wires that STA holds (the extraction)
 proc slew_rep_worst {net_name} {
   set worst 0
@@ -122,8 +156,13 @@ proc slew_repeaters {net_names target min_um default_master} {
     }
     if {$driver eq "NULL" || [llength $sinks] == 0} continue
     if {[[[$driver getInst] getMaster] isBlock]} continue
-    lassign [slew_rep_groups $sinks] groups centres
     lassign [slew_rep_location $driver] dx dy
+    if {[llength $sinks] >= 8} {
+      set groups [slew_rep_halves $sinks $dx $dy]
+      set centres [list [slew_rep_centre [lindex $groups 0]] [slew_rep_centre [lindex $groups 1]]]
+    } else {
+      lassign [slew_rep_groups $sinks] groups centres
+    }
     set far_index 0
     set far_d -1
     foreach index {0 1} {
