@@ -146,7 +146,7 @@ The plan was reviewed against the requirements in independent passes that had no
    * - RV3-7
      - The IR budget counted only the slice feed. The drop along the 0.032 um M7 straps to the chip's feed points, the queue macros under one strap, and the 1% share at 0.63 V (6.3 mV) were not counted.
      - minor
-     - The routed top dropped 1.52% at client queue 2 (run ``slc_top_route_3e``), where the queue's M4 rails were fed by the core's M5 straps 5.4 um apart. Each queue now has its own M5 straps 2.16 um apart, and the routed top drops 0.78% (VDD) and 0.90% (VSS), within its 1% (run ``slc_top_route_4``). Open: rows for the strip and the M7 straps in the plan's IR budget.
+     - The routed top dropped 1.52% at client queue 2 (run ``slc_top_route_3e``), where the queue's M4 rails were fed by the core's M5 straps 5.4 um apart. Each queue now has its own M5 straps 2.16 um apart, and the routed top drops 0.78% (VDD) and 0.90% (VSS), within its 1% (run ``slc_top_route_4``). The plan's IR budget now says that the strip and the queues have no estimate of their own and rest on the sign-off figure, and that the drop along the M7 straps falls to the chip's grid, since sign-off feeds the top at its straps.
      - ``signoff`` ir at the top
    * - RV3-8
      - The plan gave the slice die as 237.3 x 149.6 um where the top uses 238.248 x 150.12 um from the slice LEF, and 7,013 flops where the clock tree counts 7,105.

@@ -582,6 +582,10 @@ The static drop limit of 2% per rail is shared between the levels, because their
 
 The tag macros draw about 3 uA/um2, 60% more than the average, which the margin covers. The M7 pitch is the widest that keeps the top's share under a third of its budget with single-cut vias, leaving the rest for the cell power estimate. The sign-off IR check replaces these figures.
 
+The rows leave out two parts of the top. The west strip and the client queue macros hang on the same M1, M5 and M6 grid as the slice, and we have no per-strip current estimate for them, so the sign-off IR check is their only figure. It found 1.52% at client queue 2 on the routed top of run ``slc_top_route_3e``, where the queue's M4 rails were fed by the core's M5 straps 5.4 um apart. Each queue now has its own M5 straps 2.16 um apart, and the routed top of run ``slc_top_route_5`` drops 0.79% (VDD) and 0.90% (VSS) at its worst point.
+
+The M7 straps are not in either share. The sign-off IR check feeds each level at its top straps, so the drop along a 639 um strap to the chip's bumps belongs to the chip's own grid budget, which must keep it under what is left of 2% after the two levels (1.71% measured). Both shares are of the 0.7 V supply at which sign-off measures them.
+
 Timing budget
 =============
 
