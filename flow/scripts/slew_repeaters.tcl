@@ -11,13 +11,16 @@
 # slew_repeaters takes each net that still reads over the target on its
 # extracted wire after the step-up, splits its loads into two groups by
 # location (two-means, or by distance from the driver for eight loads or
-# more), and gives the group farther from the driver a
-# repeater of its own halfway between the driver and that group's centre,
-# fed from the net itself. A net of one load gets the repeater halfway to
-# that load. Clock nets (split by the top's leaf step), nets with a port and
-# nets whose far group lies within min_um of the driver are left alone: there
-# the load, not the wire, sets the edge. The new cells are placed by the
-# ECO's legalization and their nets routed by its incremental routing.
+# more), and gives the group farther from the driver a chain of repeaters,
+# evenly spaced between the driver and that group's centre with one for
+# every seg_um of the distance, fed from the net itself. A net of one load
+# gets the chain towards that load. A single repeater halfway left 21 of 195
+# such nets over 320 ps at its own input, up to 461 ps, in an ECO trial on
+# the routed top of run slc_top_route_5. Clock nets (split by the top's leaf
+# step), nets with a port and nets whose far group lies within min_um of the
+# driver are left alone, since there the load, not the wire, sets the edge.
+# The new cells are placed by the ECO's legalization and their nets routed
+# by its incremental routing.
 
 proc slew_rep_location {iterm} {
   lassign [$iterm getAvgXY] found x y
@@ -129,11 +132,12 @@ proc slew_rep_worst {net_name} {
   return $worst
 }
 
-# target: slew (in the libraries' unit, ps) above which a net gets a repeater; min_um: least
-# distance from driver to the far group's centre; default_master: the
+# target: slew (in the libraries' unit, ps) above which a net gets a repeater;
+# min_um: least distance from driver to the far group's centre; seg_um: the
+# longest stretch of that distance left to one repeater; default_master: the
 # repeater where the driver is not a buffer of at least that drive.
 # Returns the number of repeaters put in.
-proc slew_repeaters {net_names target min_um default_master} {
+proc slew_repeaters {net_names target min_um seg_um default_master} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set db [ord::get_db]
@@ -186,26 +190,32 @@ proc slew_repeaters {net_names target min_um default_master} {
     if {[regexp {^BUFx([0-9]+)} [$driver_master getName] -> drive] && $drive >= 4} {
       set master $driver_master
     }
-    while {[$block findInst slew_rep_$rep_index] ne "NULL"} {
-      incr rep_index
+    # a chain of repeaters, evenly spaced, one for every seg_um of distance
+    set count [expr {max(1, int(ceil($far_d / double($seg_um * $dbu))) - 1)}]
+    set feed $net
+    set names {}
+    for {set step 1} {$step <= $count} {incr step} {
+      while {[$block findInst slew_rep_$rep_index] ne "NULL"} {
+        incr rep_index
+      }
+      set rep_name slew_rep_$rep_index
+      set repeater [odb::dbInst_create $block $master $rep_name]
+      set out [odb::dbNet_create $block "${rep_name}_out"]
+      [$repeater findITerm A] connect $feed
+      [$repeater findITerm Y] connect $out
+      set fraction [expr {$step / double($count + 1)}]
+      $repeater setLocation [expr {round($dx + ($cx - $dx) * $fraction)}] [expr {round($dy + ($cy - $dy) * $fraction)}]
+      $repeater setPlacementStatus PLACED
+      set feed $out
+      lappend names $rep_name
+      incr added
     }
-    set rep_name slew_rep_$rep_index
-    set repeater [odb::dbInst_create $block $master $rep_name]
-    set out [odb::dbNet_create $block "${rep_name}_out"]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $out
-    set x [expr {round(($dx + $cx) / 2.0)}]
-    set y [expr {round(($dy + $cy) / 2.0)}]
-    $repeater setLocation $x $y
-    $repeater setPlacementStatus PLACED
     foreach sink $moving {
       $sink disconnect
-      $sink connect $out
+      $sink connect $feed
     }
-    puts [format "eco: net %s at %.0f ps on %d loads; %s %s at (%.1f, %.1f) um drives %d of them, %.1f um from the driver" \
-      $name $worst [llength $sinks] $rep_name [$master getName] \
-      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [llength $moving] [expr {$far_d / double($dbu)}]]
-    incr added
+    puts [format "eco: net %s at %.0f ps on %d loads; %s (%s) drive %d of them, %.1f um from the driver" \
+      $name $worst [llength $sinks] [join $names ", "] [$master getName] [llength $moving] [expr {$far_d / double($dbu)}]]
   }
   puts "eco: $added slew repeaters"
   return $added
