@@ -14,13 +14,16 @@
 # more), and gives the group farther from the driver a chain of repeaters,
 # evenly spaced between the driver and that group's centre with one for
 # every seg_um of the distance, fed from the net itself. A net of one load
-# gets the chain towards that load. A single repeater halfway left 21 of 195
-# such nets over 320 ps at its own input, up to 461 ps, in an ECO trial on
-# the routed top of run slc_top_route_5. Clock nets (split by the top's leaf
-# step), nets with a port and nets whose far group lies within min_um of the
-# driver are left alone, since there the load, not the wire, sets the edge.
-# The new cells are placed by the ECO's legalization and their nets routed
-# by its incremental routing.
+# gets the chain towards that load. In ECO trials on the routed top of run
+# slc_top_route_5, one repeater halfway left 21 of 195 such nets over 320 ps
+# at its own input (up to 461 ps), and one every 120 um left 22. Those nets
+# run from the configuration registers down the congested east half of the
+# west strip, where the rerouted 85 um to the first repeater extracted at
+# 7.4 kOhm and 38.6 fF, so the callers ask for one every 60 um. Clock nets
+# (split by the top's leaf step), nets with a port and nets whose far group
+# lies within min_um of the driver are left alone, since there the load, not
+# the wire, sets the edge. The new cells are placed by the ECO's
+# legalization and their nets routed by its incremental routing.
 
 proc slew_rep_location {iterm} {
   lassign [$iterm getAvgXY] found x y

@@ -223,7 +223,7 @@ dict for {name net} $weak_nets {
 # (flow/scripts/slew_repeaters.tcl). They come before the repairs, which
 # read their new nets without wires until the next extraction.
 source $::env(SLC_ROOT)/flow/scripts/slew_repeaters.tcl
-slew_repeaters [dict keys $weak_nets] $slew_target 20 120 BUFx4_ASAP7_75t_R
+slew_repeaters [dict keys $weak_nets] $slew_target 20 60 BUFx4_ASAP7_75t_R
 
 # Buffers for the rest. Registers and clock gates keep their size: a larger
 # one would move and take its clock net with it.
