@@ -83,16 +83,26 @@ case $stage in
     cp "$results/5_route.sdc" "$build/route.sdc"
     ;;
   eco)
-    cp "$build/route.odb" "$results/5_route.odb"
-    cp "$build/route.sdc" "$results/5_route.sdc"
-    rm -f "$results"/5_4_eco*
     # Extraction has a session of its own: the router misreads extracted wires.
-    for step in extract repair; do
-      orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" \
-        RUN_LOG_NAME_STEM="5_4_eco_$step" SLC_ECO_STEP=$step
+    # Two rounds, each on the extraction of the one before: in the rebuilt
+    # slice of run slc_slice_route_6 a driver that the first round stepped up
+    # moved, its 98-load scan-enable net was rerouted, and eight clock-gate
+    # SE pins read 327 ps after routing where the repair had measured 291 ps.
+    for round in 1 2; do
+      from=eco
+      if [ "$round" = 1 ]; then
+        from=route
+      fi
+      cp "$build/$from.odb" "$results/5_route.odb"
+      cp "$build/$from.sdc" "$results/5_route.sdc"
+      rm -f "$results"/5_4_eco*
+      for step in extract repair; do
+        orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/scripts/eco.tcl" \
+          RUN_LOG_NAME_STEM="5_4_eco_${round}_$step" SLC_ECO_STEP=$step
+      done
+      cp "$results/5_4_eco.odb" "$build/eco.odb"
+      cp "$results/5_4_eco.sdc" "$build/eco.sdc"
     done
-    cp "$results/5_4_eco.odb" "$build/eco.odb"
-    cp "$results/5_4_eco.sdc" "$build/eco.sdc"
     ;;
   top_eco)
     # The top's ECO (flow/slc_top/eco.tcl), in the same two sessions, in
