@@ -159,10 +159,21 @@ if {$remove > 0} {
 # Slew
 # Each driver of a net over the target steps up in size while that mends the
 # net on its extracted wire, and keeps its size where even the largest cell
-# falls short (as in the slice).
+# falls short (as in the slice). Only pins with a slew limit count: the
+# slices' input pins carry none in their views. Counted, they held back the
+# step-up of six BUFx3 drivers of configuration masks that sign-off then
+# found at up to 329.2 ps (run slc_top_route_5), because no size brought
+# the far slice pin under the target.
+proc slew_limited {pin} {
+  if {[catch {$pin instance} inst] || $inst eq "NULL" || $inst eq ""} {
+    return 1
+  }
+  return [expr {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]}]
+}
 proc worst_slew {net} {
   set worst 0
   foreach pin [concat [get_pins -of_objects $net] [get_ports -quiet -of_objects $net]] {
+    if {![slew_limited $pin]} continue
     set worst [expr {max($worst, [get_property $pin slew_max])}]
   }
   return $worst
@@ -180,7 +191,7 @@ proc stronger_cell {master} {
 }
 set weak_nets [dict create]
 foreach pin [get_pins -hierarchical *] {
-  if {[get_property $pin slew_max] > $slew_target} {
+  if {[get_property $pin slew_max] > $slew_target && [slew_limited $pin]} {
     set net [get_nets -quiet -of_objects $pin]
     if {$net ne ""} {
       dict set weak_nets [get_full_name $net] $net
@@ -220,10 +231,21 @@ dict for {name net} $weak_nets {
 }
 
 # Repeaters where the step-up falls short on the extracted wire
-# (flow/scripts/slew_repeaters.tcl). They come before the repairs, which
-# read their new nets without wires until the next extraction.
+# (flow/scripts/slew_repeaters.tcl), for the nets still over the target at a
+# limited pin. They come before the repairs, which read their new nets
+# without wires until the next extraction. Slow edges at slice pins alone
+# get none: in ECO trials on run slc_top_route_5 the incremental router took
+# such repeaters' nets through the congested east half of the west strip
+# (40 fF and 6.4 kOhm for 52 um), and 11 to 22 repeater inputs ended over
+# the limit.
+set still_weak {}
+dict for {name net} $weak_nets {
+  if {[worst_slew $net] > $slew_target} {
+    lappend still_weak $name
+  }
+}
 source $::env(SLC_ROOT)/flow/scripts/slew_repeaters.tcl
-slew_repeaters [dict keys $weak_nets] $slew_target 20 60 BUFx4_ASAP7_75t_R
+slew_repeaters $still_weak $slew_target 20 60 BUFx4_ASAP7_75t_R
 
 # Buffers for the rest. Registers and clock gates keep their size: a larger
 # one would move and take its clock net with it.
