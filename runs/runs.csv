@@ -51,3 +51,7 @@ slc_slice_route_5,slc_slice,final,a97d4f6,9.2,0.0,9.1,0,76,6569.2,44401,status o
 slc_top_route_5,slc_top,final,1867fe0,-12.1,-12.1,-10.1,0,129,4067.1,32988,52 um strip and repair on wires x 1.3 with the slice of slc_slice_route_5; routed -59.2 ps before the ECO; whole sign-off: one output path -12.1 ps (SS); hold -3.7 ps (FF); shift removal -10.1 ps (FF); 3 slews; clocks and IR pass
 slc_top_route_5_eco3,slc_top,eco,uncommitted,6.8,0.0,5.3,,,,,trial third ECO round on the round-2 database: flow SDC read again and incremental global routing; ECO's own figures after routing (both corners loaded); 2 slews at 322.5 and 320.1 ps; not taken to sign-off. Without incremental routing the round stopped with a segmentation fault in repair_timing
 slc_top_route_5_eco,slc_top,final,35088f4,12.6,0.0,4.5,0,132,4057.4,32860,three-round ECO stage (port budgets read again, incremental global routing) rerun from the routed database of slc_top_route_5: whole sign-off meets every timing check; 6 slews up to 329.2 ps
+slc_top_eco_trial_6a,slc_top,eco,uncommitted,9.7,0.0,4.0,,,,,one more ECO round on the three-round database of slc_top_route_5 with the flow SDC's slice-edge hold margins and one slew repeater halfway on 195 nets; 21 repeater inputs over 320 ps (460.7 ps); flat timing hold -1.6 ps at FF (from -7.3 ps)
+slc_top_eco_trial_6b,slc_top,eco,uncommitted,11.9,0.0,1.7,,,,,as 6a with a chain of repeaters one per 120 um (203); 22 repeater inputs over 320 ps (454.7 ps)
+slc_top_eco_trial_6c,slc_top,eco,uncommitted,8.7,0.0,2.9,,,,,as 6a with one repeater per 60 um (457); 13 pins over 320 ps (410.1 ps); a rerouted 52 um stretch extracted at 40.1 fF and 6.4 kOhm
+slc_top_eco_trial_6d,slc_top,eco,uncommitted,13.5,0.0,4.6,,,,,as 6a counting only pins with a slew limit: 21 BUFx3 drivers to BUFx4 and no repeater; no pin over 320 ps
