@@ -89,7 +89,7 @@ synthesis, on the views of run ``slc_slice_route_5`` (slice insertion at SS
                                    setup +12.6 ps on the scaled estimate
    global route        3.4 min     0 overflow, 723,060 um
    detailed route      30.1 min    13,133, 3,245, 2,701, 67, 2, 2, 0 violations
-   ECO, two rounds     about 36 min
+   ECO, two rounds     36 min      time approximate
    ==================  ==========  ==================================================
 
 The detailed route took 30 minutes, against 38 in run 4. The ECO's own
