@@ -165,8 +165,22 @@ include flow/slc_top/top.mk
 # the targets that the command does not measure. The top is built on the
 # slice's views, so they come first (make runs the list in order).
 .PHONY: checks
-signoff: slc_slice-views slc_slice-signoff slc_top-signoff
+# A level whose sign-off fails still lets the rest run, so that one pass lists
+# every miss; the target fails at the end if either verdict is FAIL.
+SIGNOFF_RUN = signoff-run-slc_slice signoff-run-slc_top
+signoff: slc_slice-views $(SIGNOFF_RUN)
 	$(MAKE) --no-print-directory checks
+	@for level in slc_slice slc_top; do \
+	  test -f build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; exit 1; }; \
+	  grep -h '"verdict"' build/signoff/$$level/report.json | head -n 1 | sed "s/^/$$level: /"; \
+	done
+	@! grep -l '"verdict": *"\(FAIL\|ERROR\)"' build/signoff/slc_slice/report.json build/signoff/slc_top/report.json
+
+.PHONY: $(SIGNOFF_RUN)
+signoff-run-slc_slice: slc_slice-final
+	-$(MAKE) --no-print-directory slc_slice-signoff
+signoff-run-slc_top: slc_top-final
+	-$(MAKE) --no-print-directory slc_top-signoff
 
 checks:
 	$(PYTHON) scripts/check_floorplan.py --level slc_slice --odb $(SLICE)/place.odb
