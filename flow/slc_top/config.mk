@@ -113,14 +113,3 @@ export SLC_CLOCK_SLEW_PS = 1000
 # in hand.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
-
-# Detailed route
-# The supply's via stacks from the M1 rails land V1 cuts next to the V1 cuts
-# inside the scan flops (SDFHx1, SDFHx2), and the deck's V1.S.3 flags them,
-# since the stacks are placed before the cells' own shapes are known: 63 of
-# the slice's 178 markers in run slc_slice_route_5 were such pairs (the other
-# 115 were router vias beside supply vias, which the router's V1 spacing of
-# flow/scripts/v1_rule.tcl now keeps apart). The router removes the supply
-# vias that break its V1 spacing after routing; each rail keeps its stacks
-# at the neighbouring straps.
-export REPAIR_PDN_VIA_LAYER = V1
