@@ -35,9 +35,17 @@ the router's half. The other half sits between the supply stack and the V1
 that the scan flops draw inside themselves, for instance at (217.33,
 33.50) um, where the stack's first cut at x = 217.335 um and the flop's cut
 ending at x = 217.332 um are 27 nm apart vertically. Neither is the router's
-own, so the router reports no violation there. The top's route now removes
-supply cuts that break the router's spacing (``REPAIR_PDN_VIA_LAYER``); the
-slice's does not yet, because that change came after this run's routing.
+own, so the router reports no violation there.
+
+The router can remove supply cuts that break its rules after routing
+(``REPAIR_PDN_VIA_LAYER``). Tried on the top's route of run
+``slc_top_route_6``, it checked the supply's own three-cut V1 arrays, whose
+cuts stand 18 nm apart, against the 30 nm spacing: 49,281 V1 cut-spacing
+violations after the first iteration and 41,032 after the second (13,133
+and 3,245 in all in run ``slc_top_route_5``), and the repair would have taken
+out whole stacks. The route was stopped and the repair dropped. A spacing
+rule that lets cuts of one net stand 18 nm apart, or supply stacks kept off
+the scan flops' internal cuts, would be the next attempts.
 
 The router converged as before, with more work in the middle iterations:
 
@@ -87,5 +95,4 @@ Not checked
 -----------
 
 The full-chip counts come from our own run of the deck's V1 rules, not from
-sign-off, which runs the deck in windows. The supply-cut removal was not
-tried on the slice.
+sign-off, which runs the deck in windows.

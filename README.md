@@ -17,13 +17,13 @@ The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from
 | Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload`, 67f09d8 |
 | Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency`, 67f09d8 |
 | Lookups per cycle, uniform random (no bar) | | 3.971 (seed 1) | bench `+test=random`, 67f09d8 |
-| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.2 ps | `slc_slice_route_5`, a97d4f6 |
-| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +9.1 ps | `slc_slice_route_5`, a97d4f6 |
-| Slew and capacitance, `slc_slice` | within Liberty and SDC | 3 scan-enable pins at 322.8 ps (FF) | `slc_slice_route_5`, a97d4f6 |
-| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_5`, a97d4f6 |
-| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 50.4 ps | `slc_slice_route_5`, a97d4f6 |
-| Slice insertion at SS; skew; port skew (no bar) | | 380.0 ps; 80.3 ps; 43.2 ps | `slc_slice_route_5`, a97d4f6 |
-| DRC, `slc_slice` | no marker | 76 V1.S.3 markers inside cells | `slc_slice_route_5`, a97d4f6 |
+| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +8.7 ps | `slc_slice_route_6`, 064bad7 |
+| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +9.1 ps | `slc_slice_route_6`, 064bad7 |
+| Slew and capacitance, `slc_slice` | within Liberty and SDC | pass | `slc_slice_route_6`, 064bad7 |
+| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_6`, 064bad7 |
+| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_6`, 064bad7 |
+| Slice insertion at SS; skew; port skew (no bar) | | 378.7 ps; 80.5 ps; 43.8 ps | `slc_slice_route_6`, 064bad7 |
+| DRC, `slc_slice` | no marker | 28 V1.S.3 markers, each a supply via beside a V1 cut inside a scan flop | `slc_slice_route_6`, 064bad7 |
 | Setup at SS, `slc_top`, sign-off | WNS at least 0 | +12.6 ps | `slc_top_route_5`, 35088f4 |
 | Hold, `slc_top`, functional mode | at least 0 | +4.5 ps (FF), +15.9 ps (TT), +29.3 ps (SS) | `slc_top_route_5`, 35088f4 |
 | Slew at SS, `slc_top` | at most 320 ps | 6 pins over, worst 329.2 ps | `slc_top_route_5`, 35088f4 |
@@ -34,7 +34,7 @@ The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from
 | DRC and LVS, `slc_top` | clean | 132 V1.S.3 markers inside cells (384 of 1,920 windows); LVS passes | `slc_top_route_5`, 35088f4 |
 | Die of `slc_top` | | 298.944 x 639.36 um (191,134 um2) | `slc_top_route_5`, 35088f4 |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
-| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_5`, a97d4f6 |
+| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_6`, 064bad7 |
 | Slice utilization and aspect | about 52%, 1.6:1 | 51%, 1.59:1 (die 238.248 x 150.12 um) | `slc_slice_place_2`, 066117d |
 | Channels between slices | at most 12 um | 11.928 um | `slc_top_route_5`, 35088f4 |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the same two survivors) | `slc_top_route_5` sign-off run |
