@@ -113,3 +113,11 @@ export SLC_CLOCK_SLEW_PS = 1000
 # in hand.
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 20
+
+# Detailed route
+# The top routes without the V1 spacing of flow/scripts/v1_rule.tcl, which
+# the slice's route takes. At the top the router counted 49,281 V1
+# cut-spacing violations after its first iteration and still 36,969 after
+# the second (none in run slc_top_route_5), and it would not have converged
+# (run slc_top_route_6, stopped).
+export PRE_DETAIL_ROUTE_TCL =

@@ -513,7 +513,6 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-source $::env(SLC_ROOT)/flow/scripts/v1_rule.tcl
 detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule

@@ -85,8 +85,7 @@ slc_top-grt: slc_top-cts
 slc_top-route: slc_top-grt
 	$(STAGE) --name $@ --stamp $(TOP)/route.hash \
 	  --output $(TOP)/route.odb \
-	  $(addprefix --input ,$(TOP)/grt.odb $(TOP)/grt.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) \
-	    flow/scripts/v1_rule.tcl) \
+	  $(addprefix --input ,$(TOP)/grt.odb $(TOP)/grt.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:route \
 	  -- flow/common/orfs.sh slc_top route
@@ -97,7 +96,7 @@ slc_top-eco: slc_top-route
 	$(STAGE) --name $@ --stamp $(TOP)/eco.hash \
 	  --output $(TOP)/eco.odb \
 	  $(addprefix --input ,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) \
-	    flow/slc_top/eco.tcl flow/slc_top/set_rc.tcl flow/scripts/clock_groups.tcl flow/scripts/slew_repeaters.tcl flow/scripts/v1_rule.tcl) \
+	    flow/slc_top/eco.tcl flow/slc_top/set_rc.tcl flow/scripts/clock_groups.tcl flow/scripts/slew_repeaters.tcl) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:top_eco \
 	  -- flow/common/orfs.sh slc_top top_eco
