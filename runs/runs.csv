@@ -56,4 +56,5 @@ slc_top_eco_trial_6b,slc_top,eco,uncommitted,11.9,0.0,1.7,,,,,as 6a with a chain
 slc_top_eco_trial_6c,slc_top,eco,uncommitted,8.7,0.0,2.9,,,,,as 6a with one repeater per 60 um (457); 13 pins over 320 ps (410.1 ps); a rerouted 52 um stretch extracted at 40.1 fF and 6.4 kOhm
 slc_top_eco_trial_6d,slc_top,eco,uncommitted,13.5,0.0,4.6,,,,,as 6a counting only pins with a slew limit: 21 BUFx3 drivers to BUFx4 and no repeater; no pin over 320 ps
 slc_slice_route_6,slc_slice,final,064bad7,8.7,0.0,9.1,0,28,6569.5,44402,make signoff from a clean checkout; router V1 spacing 30 nm (V1.S.3 178 to 63 full-chip; 63 are supply vias beside scan-flop cuts); two-round ECO; whole sign-off open on DRC only once the stale electrical row is gone
-slc_top_route_6_pdnrepair,slc_top,route,566b4da,,,,,,,,make signoff's top route with the router's supply-cut repair on V1 (REPAIR_PDN_VIA_LAYER): the supply's own three-cut V1 arrays counted under the 30 nm spacing; 63933 and 41032 violations after iterations 0 and 1 (13133 and 3245 in slc_top_route_5); stopped
+slc_top_route_6_pdnrepair,slc_top,route,566b4da,,,,,,,,make signoff's top route with the router's 30 nm V1 spacing and its supply-cut repair on V1 (REPAIR_PDN_VIA_LAYER): 63933 and 41032 violations after iterations 0 and 1 (13133 and 3245 in slc_top_route_5), 49281 of them V1 cut spacing; stopped
+slc_top_route_6_v1,slc_top,route,c132098,,,,,,,,as slc_top_route_6_pdnrepair without the repair: the same 63933 and 41094 violations after iterations 0 and 1; stopped, and the top now routes without the V1 spacing

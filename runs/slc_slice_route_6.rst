@@ -38,14 +38,14 @@ ending at x = 217.332 um are 27 nm apart vertically. Neither is the router's
 own, so the router reports no violation there.
 
 The router can remove supply cuts that break its rules after routing
-(``REPAIR_PDN_VIA_LAYER``). Tried on the top's route of run
-``slc_top_route_6``, it checked the supply's own three-cut V1 arrays, whose
-cuts stand 18 nm apart, against the 30 nm spacing: 49,281 V1 cut-spacing
-violations after the first iteration and 41,032 after the second (13,133
-and 3,245 in all in run ``slc_top_route_5``), and the repair would have taken
-out whole stacks. The route was stopped and the repair dropped. A spacing
-rule that lets cuts of one net stand 18 nm apart, or supply stacks kept off
-the scan flops' internal cuts, would be the next attempts.
+(``REPAIR_PDN_VIA_LAYER``), which was meant for the rest. It was tried on the
+top's route in run ``slc_top_route_6``, which then counted 49,281 V1
+cut-spacing violations after the first iteration and 41,094 violations in all
+after the second (13,133 and 3,245 in run ``slc_top_route_5``). Without the
+repair the counts were the same, so the 30 nm spacing itself does not suit
+the top, and the top now routes without it (``flow/slc_top/config.mk``). Why
+the top differs from the slice, where the same spacing converged, is not
+known yet.
 
 The router converged as before, with more work in the middle iterations:
 
