@@ -43,9 +43,14 @@ top's route in run ``slc_top_route_6``, which then counted 49,281 V1
 cut-spacing violations after the first iteration and 41,094 violations in all
 after the second (13,133 and 3,245 in run ``slc_top_route_5``). Without the
 repair the counts were the same, so the 30 nm spacing itself does not suit
-the top, and the top now routes without it (``flow/slc_top/config.mk``). Why
-the top differs from the slice, where the same spacing converged, is not
-known yet.
+the top, and the top now routes without it (``flow/slc_top/config.mk``). The
+top differs from the slice in its supply: it has M2 rails over its M1
+rails, joined by V1 arrays that run the whole length of each rail stretch
+(for instance 1,380 cuts over 49.68 um at 36 nm pitch, with 18 nm between
+cuts, in the top of run ``slc_top_route_5``). The deck accepts them, since
+M2 covers each gap, but the router's 30 nm spacing counts every gap. A cut
+pitch of 54 nm for those arrays (``add_pdn_connect -cut_pitch``) would let
+the top take the spacing too.
 
 The router converged as before, with more work in the middle iterations:
 
