@@ -35,12 +35,14 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/signoff")
     parser.add_argument("--out", default="runs/signoff.csv")
-    parser.add_argument("levels", nargs="*", default=["slc_slice", "slc_top"])
+    parser.add_argument("levels", nargs="*", default=["slc_slice", "slc_top"],
+                        help="LEVEL, or LEVEL=REPORT for a report elsewhere")
     args = parser.parse_args()
 
     rows = []
-    for level in args.levels:
-        path = Path(args.reports) / level / "report.json"
+    for entry in args.levels:
+        level, _, report_path = entry.partition("=")
+        path = Path(report_path) if report_path else Path(args.reports) / level / "report.json"
         if not path.exists():
             sys.exit(f"signoff_figures: no report {path}")
         report = json.loads(path.read_text())

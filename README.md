@@ -4,13 +4,13 @@ Bakewell-SLC is the slice-steering and tag-lookup block of a 4 MB system-level c
 
 ![slc_top after routing and its ECO, run slc_top_route_5](runs/pictures/slc_top_route_5.png)
 
-The picture is the routed top after its post-route ECO (run `slc_top_route_5`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_5` is in `runs/pictures/slc_slice_route_5.png`.
+The picture is the routed top after its post-route ECO (run `slc_top_route_5`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_6` is in `runs/pictures/slc_slice_route_6.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed and have their GDS, and each has been through the whole sign-off run. The slice (run `slc_slice_route_5`) misses the slew limit on three scan-enable pins at FF by 2.8 ps and stays open on DRC markers of a V1 corner rule that the kit's technology LEF does not give the router; setup (+9.2 ps) and hold (+9.1 ps) pass. The top (run `slc_top_route_5`, after its three-round ECO) passes every timing check in both modes at every corner (setup +12.6 ps at SS, hold +4.5 ps at FF), clock-pin slew, IR drop, crossings and constraints, and misses the slew limit on six pins (worst 329.2 ps) and DRC on the same V1 rule. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+The design is **not signed off**. The slice (run `slc_slice_route_6`, rebuilt by `make signoff` from a clean checkout) ends its whole sign-off run SIGNOFF OPEN: every check passes but DRC, which finds 28 V1.S.3 markers, each between a V1 cut of the supply's via stacks and a V1 cut drawn inside a scan flop. Setup (+8.7 ps at SS), hold (+9.1 ps), slew, IR drop (0.81%) and clock-pin slew pass. The top's figures below still come from run `slc_top_route_5`, built on the slice of run `slc_slice_route_5`: it passes every timing check in both modes at every corner, and misses the slew limit on six pins (worst 329.2 ps) and DRC on V1.S.3. Its rebuild on the new slice, in the same `make signoff`, was in its routing stage at this commit. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from synthesis on the flow of commit a97d4f6 (the status outputs on the west edge), and its whole sign-off run, recorded in `runs/signoff.csv`. The top figures come from run `slc_top_route_5`: `make slc_top-final` from synthesis through routing on the flow of commit 1867fe0 (eight threads), then the ECO stage of commit 35088f4 (three rounds, ten threads) and the final stage, and its whole sign-off run, recorded in `runs/signoff.csv`.
+The slice figures come from run `slc_slice_route_6`: `make -j2 signoff NUM_CORES=8` in a fresh clone with an empty build folder, started on commit 5543397 and resumed on commit 064bad7 after its ECO became two rounds (`runs/slc_slice_route_6.rst`), and the slice's whole sign-off run on that database, recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`). The top figures come from run `slc_top_route_5`: `make slc_top-final` from synthesis through routing on the flow of commit 1867fe0 (eight threads), then the ECO stage of commit 35088f4 (three rounds, ten threads) and the final stage, and its whole sign-off run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -40,7 +40,7 @@ The slice figures come from run `slc_slice_route_5`: `make slc_slice-views` from
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the same two survivors) | `slc_top_route_5` sign-off run |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% | `signoff --only coverage` on the frozen RTL |
 
-Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views written from the rebuilt slice's database (run `slc_slice_route_5`), one corner a session.
+Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run of run `slc_top_route_5` read the slice views of run `slc_slice_route_5`, one corner a session.
 
 ## Layout of the repository
 
@@ -83,15 +83,14 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass, 99.7% of lines and 99.0% of branches covered). The slice is rebuilt from synthesis with its status outputs on the west edge (review finding RV3-5), routed, repaired by its post-route ECO stage, and passes every check of its whole sign-off run but the three slews and DRC. The top, on a 52 um west strip and a repair that reads signal wires 1.3 times the placement estimate, routed with no global-route overflow and no router violation, and after its three ECO rounds passes, among others, every timing check in both modes, bench, coverage, gate-level simulation, equivalence, placement, macros, grid, routing, LVS, IR drop (0.79% and 0.90%), clock-pin slew, crossings, constraints, SDC and exceptions. The IR split (0.81% in the slice and 0.90% at the top, 1.71% together) is within 2%. The scan shift simulation passes on every chain of the final netlists of both levels (3,552 and 3,553 flops in the slice, 3,937 to 3,939 and 475 at the top), and the floorplan check passes on both placed levels (21 and 44 items).
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass, 99.7% of lines and 99.0% of branches covered). The slice is rebuilt by `make signoff` from a clean checkout, with the router given the deck's 30 nm V1 spacing (`flow/scripts/v1_rule.tcl`) and a two-round post-route ECO, and passes every check of its whole sign-off run but DRC. The top of run `slc_top_route_5`, on a 52 um west strip and a repair that reads signal wires 1.3 times the placement estimate, routed with no global-route overflow and no router violation, and after its three ECO rounds passes, among others, every timing check in both modes, bench, coverage, gate-level simulation, equivalence, placement, macros, grid, routing, LVS, IR drop (0.79% and 0.90%), clock-pin slew, crossings, constraints, SDC and exceptions. The IR split (0.81% in the slice and 0.90% at the top, 1.71% together) is within 2%. The plan's IR budget now says what it leaves to sign-off and to the chip (review finding RV3-7).
 
 Open, each with its reason in `signoff/pending`:
 
-- DRC at both levels: the deck's V1.S.3 rule (V1 corner to corner under 30 nm) finds markers in both levels, inside cells where two pin vias meet. The technology LEF gives V1 18 nm of spacing, so the router cannot see the rule. Neither level is signed off while they stand.
-- Timing of the top is closed by its three-round ECO. After two rounds it had missed setup by 12.1 ps on one output path, hold by 3.7 ps and the shift-mode removal of `rst_n` by 10.1 ps, because the ECO read the port budgets that the tree stage had computed against the placement wires. A third ECO round that reads the flow SDC again stopped with a segmentation fault inside `repair_timing` (a cell swap), with or without that change; with incremental global routing it ran through. The ECO stage now does both in three rounds, and its rerun from the routed database gave the figures above (`runs/slc_top_route_5.rst`).
-- Six pins at the top exceed the 320 ps slew limit at SS (worst 329.2 ps, repeaters on long strip wires that the incremental ECO rounds leave), and three scan-enable pins in the slice at FF (322.8 ps, a BUFx24 that the slice ECO cannot step up further).
-- Flat timing on the final netlists reads setup -26.7 ps at SS on the output path to `req3_ready` against its own port reference, and hold -7.3 ps at FF on paths across slice edges (a lane register into slice 3's input FIFO, slice outputs into the top's registers), which sign-off, reading the slice views, finds met.
-- Review findings RV3-2 (derate on unshared clock paths), RV3-3 (hold at the slice inputs) and RV3-7 (the plan's rows for the top's IR budget; the routed top itself drops within its 1%) are open; RV3-4 (slice pitch) and RV3-5 (slice outputs on the west edge) are closed, and the floorplan check holds both.
-- `make signoff` has not been run as one command from a clean checkout. Both levels were rebuilt from synthesis by its targets one at a time (`make slc_slice-views`, `make slc_top-final`), then each level's whole sign-off run and the check scripts.
+- DRC at both levels, on the deck's V1.S.3 rule (V1 corner to corner under 30 nm). A full-chip run of the deck's V1 rules on the slice of run 5 found 178 such markers: 115 between a supply via stack and a router via, and 63 between a supply via stack and a V1 cut drawn inside a scan flop (SDFHx1, SDFHx2). The technology LEF gives V1 18 nm of spacing. With 30 nm for the router the slice keeps only the 63 (28 in sign-off's windows). The router's removal of supply cuts that break its spacing is untried on the slice. The top routes without the 30 nm spacing, because its M2 rails join its M1 rails through V1 arrays with 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations that did not converge (`runs/slc_slice_route_6.rst`).
+- Six pins at the top of run 5 exceed the 320 ps slew limit at SS (worst 329.2 ps). The top's ECO judged each net by its worst pin, including slice input pins, which carry no limit and which no driver size brings under it, so it kept the BUFx3 drivers. It now counts only pins with a limit, and an ECO trial on run 5's database stepped 21 drivers to BUFx4 and left no pin over the limit (`runs/slc_top_eco_trial_6.rst`). The slice input pins still see slow edges (up to 738 ps on configuration masks in run 5), which flat timing carries into the slices' input paths. Repeaters on those nets made things worse in the trials, because their new wires were routed through the congested east half of the strip.
+- Flat timing on the final netlists of run 5 read setup -26.7 ps at SS on the output path to `req3_ready` and hold -7.3 ps at FF on paths across slice edges, which sign-off, reading the slice views, found met. The views' arcs carry the slice's own late derate, which the top derates again, and their hold checks read about 10 ps short. The top's flow SDC now times the slices' arcs 10% early and their clock pins with 10 ps more hold uncertainty, and a trial ECO round with it read hold -1.6 ps at FF in flat timing (review finding RV3-2). The setup path's port reference in flat timing is a register inside a slice, a different clock arrival from sign-off's.
+- Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in the ECO trial, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs. RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
+- `make signoff` from a clean checkout has rebuilt the slice and run its whole sign-off (SIGNOFF OPEN, on DRC). It was stopped and resumed four times: once to make the slice's ECO two rounds, once because the slice's FAIL on a stale pending row ended the make (it now keeps going and fails at the end on a FAIL verdict), and twice on the top's route for the V1 spacing above. The top's part was still running at this commit.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - Two mutants survive, neither reachable from the ports: bit 2 of the PLRU clearing row during initialization, and bit 4 of the parity error counter. The bench cannot inject tag parity errors, so the parity path is covered only by the reference model's tests.
