@@ -90,7 +90,7 @@ Open, each with its reason in `signoff/pending`:
 - DRC at both levels, on the deck's V1.S.3 rule (V1 corner to corner under 30 nm). A full-chip run of the deck's V1 rules on the slice of run 5 found 178 such markers: 115 between a supply via stack and a router via, and 63 between a supply via stack and a V1 cut drawn inside a scan flop (SDFHx1, SDFHx2). The technology LEF gives V1 18 nm of spacing. With 30 nm for the router the slice keeps only the 63 (28 in sign-off's windows). The router's removal of supply cuts that break its spacing is untried on the slice. The top routes without the 30 nm spacing, because its M2 rails join its M1 rails through V1 arrays with 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations that did not converge (`runs/slc_slice_route_6.rst`).
 - Six pins at the top of run 5 exceed the 320 ps slew limit at SS (worst 329.2 ps). The top's ECO judged each net by its worst pin, including slice input pins, which carry no limit and which no driver size brings under it, so it kept the BUFx3 drivers. It now counts only pins with a limit, and an ECO trial on run 5's database stepped 21 drivers to BUFx4 and left no pin over the limit (`runs/slc_top_eco_trial_6.rst`). The slice input pins still see slow edges (up to 738 ps on configuration masks in run 5), which flat timing carries into the slices' input paths. Repeaters on those nets made things worse in the trials, because their new wires were routed through the congested east half of the strip.
 - Flat timing on the final netlists of run 5 read setup -26.7 ps at SS on the output path to `req3_ready` and hold -7.3 ps at FF on paths across slice edges, which sign-off, reading the slice views, found met. The views' arcs carry the slice's own late derate, which the top derates again, and their hold checks read about 10 ps short. The top's flow SDC now times the slices' arcs 10% early and their clock pins with 10 ps more hold uncertainty, and a trial ECO round with it read hold -1.6 ps at FF in flat timing (review finding RV3-2). The setup path's port reference in flat timing is a register inside a slice, a different clock arrival from sign-off's.
-- Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in the ECO trial, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs. RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
+- Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in the ECO trial, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - `make signoff` from a clean checkout has rebuilt the slice and run its whole sign-off (SIGNOFF OPEN, on DRC). It was stopped and resumed four times: once to make the slice's ECO two rounds, once because the slice's FAIL on a stale pending row ended the make (it now keeps going and fails at the end on a FAIL verdict), and twice on the top's route for the V1 spacing above. The top's part was still running at this commit.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - Two mutants survive, neither reachable from the ports: bit 2 of the PLRU clearing row during initialization, and bit 4 of the parity error counter. The bench cannot inject tag parity errors, so the parity path is covered only by the reference model's tests.
