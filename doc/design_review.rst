@@ -126,7 +126,7 @@ The plan was reviewed against the requirements in independent passes that had no
    * - RV3-3
      - Lane registers beside the slice pins make lane to input FIFO the shortest path of the design, with no hold budget at the slice inputs. The top added 10,380 hold buffers (2.9 per flop, against 0.28 in the slice).
      - moderate
-     - Open: minimum input delays at the slice inputs, a trunk balanced at FF, and a breakdown of the hold buffers by endpoint. On the routed slice views the top adds 5,318 hold buffers after the tree at 20 ps of margin (run ``slc_top_route_3h``), against 10,380 on the stand-in, and 5,593 with the trunk aimed 60 ps early for the routed wires (run ``slc_top_route_4``), whose ECO added 367 more. Run ``slc_top_route_5`` added 5,284 after the tree and 124 in its three-round ECO. Traced to the endpoint each protects, the 5,460 hold buffers of the top after one more ECO round on run 5 (trial ``slc_top_eco_trial_6a``) protect scan inputs of top registers (3,403), data inputs of top registers (1,848), slice inputs (669), other logic (171) and clock gates (3), a buffer that feeds endpoints of two kinds counting under both, so the scan chains' top segments, not the lanes, take most of them.
+     - Open: minimum input delays at the slice inputs, a trunk balanced at FF, and a breakdown of the hold buffers by endpoint. On the routed slice views the top adds 5,318 hold buffers after the tree at 20 ps of margin (run ``slc_top_route_3h``), against 10,380 on the stand-in, and 5,593 with the trunk aimed 60 ps early for the routed wires (run ``slc_top_route_4``), whose ECO added 367 more. Run ``slc_top_route_5`` added 5,284 after the tree and 124 in its three-round ECO. Traced to the endpoint each protects, the 5,460 hold buffers of the top after one more ECO round on run 5 (trial ``slc_top_eco_trial_6a``, ``scripts/hold_breakdown.tcl``) protect scan inputs of top registers (3,403), data inputs of top registers (1,848), slice inputs (669), other logic (171) and clock gates (3), a buffer that feeds endpoints of two kinds counting under both, so the scan chains' top segments, not the lanes, take most of them.
      - runs ``slc_top_cts_2``, ``slc_top_route_3h``, ``slc_top_route_4``, ``slc_top_route_5``
    * - RV3-4
      - The slice pitch of 162.096 um is 2,532.75 M6 pitches and 600.36 rows, so the M6 supply pins of slices 1 to 3 sit off the top's M6 tracks by 0.048, 0.032 and 0.016 um, and the channels are not row multiples.
