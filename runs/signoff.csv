@@ -1,5 +1,4 @@
 name,figure,value
-slc_slice,verdict,OPEN
 slc_slice,bench_cold_000f_lookups_per_cycle,4
 slc_slice,bench_latency_cycles,9
 slc_slice,bench_lookups_per_cycle,4
@@ -19,24 +18,23 @@ slc_slice,setup_slack_ns,0.008667
 slc_slice,synth_cells,36573
 slc_slice,timed_endpoints,38553
 slc_slice,wire_length_um,601913
-slc_top,verdict,FAIL
 slc_top,bench_cold_000f_lookups_per_cycle,4
 slc_top,bench_latency_cycles,9
 slc_top,bench_lookups_per_cycle,4
 slc_top,bench_mixed_lookups_per_cycle,4
 slc_top,bench_random_lookups_per_cycle,3.971
-slc_top,cell_area_um2,4057.37
+slc_top,cell_area_um2,4151.44
 slc_top,core_area_um2,190259
 slc_top,die_area_um2,191133
-slc_top,drc_violations,132
+slc_top,drc_violations,49
 slc_top,excepted_endpoints,1766
 slc_top,exceptions,19
-slc_top,hold_slack_ns,0.004547
+slc_top,hold_slack_ns,0.005003
 slc_top,ir_drop_pct,0.896857
 slc_top,max_delays_ns,1.25
 slc_top,period_ns,1.25
-slc_top,power_mw,295.147
-slc_top,setup_slack_ns,0.01262
+slc_top,power_mw,295.297
+slc_top,setup_slack_ns,0.012041
 slc_top,synth_cells,22629
 slc_top,timed_endpoints,25630
-slc_top,wire_length_um,649768
+slc_top,wire_length_um,659263

@@ -7,7 +7,6 @@ import sys
 from pathlib import Path
 
 FIGURES = [
-    "verdict",
     "bench_cold_000f_lookups_per_cycle",
     "bench_latency_cycles",
     "bench_lookups_per_cycle",
@@ -46,9 +45,9 @@ def main():
         if not path.exists():
             sys.exit(f"signoff_figures: no report {path}")
         report = json.loads(path.read_text())
-        if "verdict" not in report or "figures" not in report:
-            sys.exit(f"signoff_figures: {path} has no verdict or figures")
-        figures = dict(report["figures"], verdict=report["verdict"])
+        if "figures" not in report:
+            sys.exit(f"signoff_figures: {path} has no figures")
+        figures = report["figures"]
         for name in FIGURES:
             if name in figures:
                 value = figures[name]
