@@ -71,13 +71,14 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `make slc_slice-views` | the slice through clock tree, routing, its post-route ECO (`slc_slice-eco`) and GDS to its LEF, Liberty (one corner a session), netlist and SPEF |
 | `make slc_top-final` | the top on the slice's views through clock tree, routing, its post-route ECO (`slc_top-eco`) and GDS |
 | `make slc_slice-signoff`, `make slc_top-signoff` | the whole sign-off run of a level |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each, then `make checks` |
+| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), then `make checks`; it fails at the end if either verdict is FAIL |
 | `make checks` | the targets that the sign-off command does not measure: floorplan and scan check of both placed levels, SLVT share, IR split, slice clock tree at each corner, four-state simulation, scan shift on the final netlists and flat timing |
 | `make slc_top-flat-timing` | flat timing of the top with each slice copy's netlist and extracted wires, one corner a session, with the clock skew across each slice's edge |
 | `make slc_slice-clock` | insertion delay, skew by clock group and clock-pin slew of the routed slice at each corner |
 | `make scan-shift`, `make scan-shift-break` | scan shift through every chain of the final netlists, and the broken-chain case that must fail |
 | `make reset-gate` | proofs behind the slice's reset false path, with broken copies that must fail |
 | `scripts/check_ir_split.py` | the two levels' IR drops within their shares of 2% |
+| `scripts/signoff_figures.py` | writes `runs/signoff.csv` from both levels' sign-off reports |
 
 Build results go to `build/`, which is not committed.
 
