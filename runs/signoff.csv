@@ -7,11 +7,9 @@ slc_slice,bench_random_lookups_per_cycle,3.971
 slc_slice,cell_area_um2,6569.47
 slc_slice,core_area_um2,34931.6
 slc_slice,die_area_um2,35765.8
-slc_slice,drc_violations,28
 slc_slice,excepted_endpoints,8
 slc_slice,exceptions,2
 slc_slice,hold_slack_ns,0.00909
-slc_slice,ir_drop_pct,0.812429
 slc_slice,period_ns,1.25
 slc_slice,power_mw,64.5253
 slc_slice,setup_slack_ns,0.008667
@@ -26,11 +24,9 @@ slc_top,bench_random_lookups_per_cycle,3.971
 slc_top,cell_area_um2,4151.44
 slc_top,core_area_um2,190259
 slc_top,die_area_um2,191133
-slc_top,drc_violations,49
 slc_top,excepted_endpoints,1766
 slc_top,exceptions,19
 slc_top,hold_slack_ns,0.005003
-slc_top,ir_drop_pct,0.896857
 slc_top,max_delays_ns,1.25
 slc_top,period_ns,1.25
 slc_top,power_mw,295.297

@@ -8,7 +8,7 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_6`): 
 
 ## Status
 
-The design is **not signed off**. Both levels were rebuilt by `make signoff` from a clean checkout and have been through their whole sign-off runs. The slice (run `slc_slice_route_6`) ends SIGNOFF OPEN: every check passes but DRC, which finds 28 V1.S.3 markers, each between a V1 cut of the supply's via stacks and a V1 cut drawn inside a scan flop. The top (run `slc_top_route_6`) passes every timing check in both modes at every corner (setup +12.0 ps at SS, hold +5.0 ps at FF), slew, clock-pin slew, IR drop, LVS, crossings and constraints, and is open on DRC (49 V1.S.3 markers) and on the slice's level. Its run ended SIGNOFF FAIL on one more item, the record check, which could not read `runs/signoff.csv` because that file then held the verdicts as text; it holds numbers only now, and the next run will show whether the record check passes. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+The design is **not signed off**. Both levels were rebuilt by `make signoff` from a clean checkout and have been through their whole sign-off runs. The slice (run `slc_slice_route_6`) ends SIGNOFF OPEN: every check passes but DRC, which finds 28 V1.S.3 markers, each between a V1 cut of the supply's via stacks and a V1 cut drawn inside a scan flop. The top (run `slc_top_route_6`) passes every timing check in both modes at every corner (setup +12.0 ps at SS, hold +5.0 ps at FF), slew, clock-pin slew, IR drop, LVS, crossings and constraints, and is open on DRC (49 V1.S.3 markers) and on the slice's level. Its run ended SIGNOFF FAIL on one more item, the record check, which could not read `runs/signoff.csv` because that file then held the verdicts as text. A second whole run of the top on the same database, with numbers only in the file, failed the record check again on two recorded figures that the check does not measure (`drc_violations`, `ir_drop_pct`); they are out of the file now, and no run has checked the file since. Every miss is listed in `signoff/pending`. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
 The figures come from one `make -j2 signoff NUM_CORES=8` in a fresh clone with an empty build folder, started on commit 5543397. It was stopped and resumed four times: once to make the slice's ECO two rounds (commit 064bad7), once when the slice's sign-off ended the make on a stale pending row, and twice in the top's detailed routing for the router's V1 spacing (the last resume on commit 4de1987). Stages whose inputs had not changed kept their databases. Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`), with the run records `runs/slc_slice_route_6.rst` and `runs/slc_top_route_6.rst`.
 
@@ -89,7 +89,7 @@ Closed at this commit: the specification, interface and integration documents, t
 Open, each with its reason in `signoff/pending`:
 
 - DRC at both levels, on the deck's V1.S.3 rule (V1 corner to corner under 30 nm). A full-chip run of the deck's V1 rules on the slice of run 5 found 178 such markers: 115 between a supply via stack and a router via, and 63 between a supply via stack and a V1 cut drawn inside a scan flop (SDFHx1, SDFHx2). The technology LEF gives V1 18 nm of spacing. With 30 nm for the router the slice keeps only the 63 (28 in sign-off's windows). The router's removal of supply cuts that break its spacing is untried on the slice. The top routes without the 30 nm spacing, because its M2 rails join its M1 rails through V1 arrays with 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations that did not converge (`runs/slc_top_route_6.rst`). A cut pitch of 54 nm for those arrays would let the top take the spacing. The top's sign-off finds 49 markers in its windows.
-- The top's whole sign-off run ended FAIL on its record check, because `runs/signoff.csv` then held the slice's verdict as text. The file holds numbers only now; the record check runs only within a whole run, so this waits for the next one.
+- The top's whole sign-off run ended FAIL on its record check, first because `runs/signoff.csv` held the verdicts as text, then, in a second whole run, because it held two figures that the check does not measure. Both are out of the file now; the record check runs only within a whole run, so its pass waits for the next one.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
