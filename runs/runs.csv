@@ -59,3 +59,4 @@ slc_slice_route_6,slc_slice,final,064bad7,8.7,0.0,9.1,0,28,6569.5,44402,make sig
 slc_top_route_6_pdnrepair,slc_top,route,566b4da,,,,,,,,make signoff's top route with the router's 30 nm V1 spacing and its supply-cut repair on V1 (REPAIR_PDN_VIA_LAYER): 63933 and 41032 violations after iterations 0 and 1 (13133 and 3245 in slc_top_route_5), 49281 of them V1 cut spacing; stopped
 slc_top_route_6_v1,slc_top,route,c132098,,,,,,,,as slc_top_route_6_pdnrepair without the repair: the same 63933 and 41094 violations after iterations 0 and 1; stopped, and the top now routes without the V1 spacing
 slc_top_route_6,slc_top,final,4de1987,12.0,0.0,5.0,0,49,4151.4,34268,make signoff from a clean checkout on the slice of slc_slice_route_6; routed without the router's V1 spacing; three-round ECO counting only limited pins; whole sign-off FAIL on the record check (runs/signoff.csv then held text) and open on DRC and levels; every timing check, slew and IR pass; flat timing +8.7 ps setup (SS) and +5.0 ps hold (FF)
+slc_top_route_6_signoff2,slc_top,final,a884de1,12.0,0.0,5.0,0,49,4151.4,34268,second whole sign-off run of slc_top_route_6 with numbers only in runs/signoff.csv: FAIL on the record check again (drc_violations and ir_drop_pct recorded but not measured by it); open on DRC and levels; everything else passes
