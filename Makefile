@@ -99,7 +99,7 @@ slc_slice-eco: slc_slice-route
 	$(STAGE) --name $@ --stamp $(SLICE)/eco.hash \
 	  --output $(SLICE)/eco.odb --output $(SLICE)/eco.sdc \
 	  $(addprefix --input ,$(SLICE)/route.odb $(SLICE)/route.sdc $(SLICE)/route.guide $(SLICE_CONFIG) $(SLICE_CTS_CONFIG) \
-	    $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/slew_repeaters.tcl flow/scripts/v1_rule.tcl) \
+	    $(FLOW_COMMON) flow/scripts/eco.tcl flow/scripts/slew_repeaters.tcl flow/scripts/v1_rule.tcl flow/scripts/v1_clear.tcl) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:eco \
 	  -- flow/common/orfs.sh slc_slice eco

@@ -204,6 +204,19 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
+# V1 clearance (flow/scripts/v1_clear.tcl)
+# Scan flops whose own V1 cuts stand under 30 nm from a cut of the supply's
+# via stacks are mirrored or shifted along their row; their nets are rerouted
+# with the rest. The routed slice of run slc_slice_route_6 had 66 such flops
+# and all 63 V1.S.3 markers of the deck beside them.
+source $::env(SLC_ROOT)/flow/scripts/v1_clear.tcl
+set supply_cuts [v1_clear::supply_cuts $block]
+set cleared [v1_clear::move $block $supply_cuts [v1_clear::conflicts $block $supply_cuts]]
+set moved [concat $moved $cleared]
+check_placement -verbose
+puts "eco: [llength $cleared] cells mirrored or shifted for V1 clearance,\
+  [llength [v1_clear::conflicts $block $supply_cuts]] left too near a supply cut"
+
 # Wires of changed nets
 # Threshold swaps keep their pins, so only the nets of moved cells and the
 # new nets lose their wires.
