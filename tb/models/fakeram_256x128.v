@@ -12,6 +12,33 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
+  // Power-up contents
+  // Real macros power up with arbitrary words, so a two-state simulation
+  // starts from a pattern seeded by the instance name and the run's +seed.
+  // A four-state simulator keeps its unknown words, the stricter start.
+  // Yosys reads this file for the ports alone, hence SYNTHESIS.
+`ifndef SYNTHESIS
+  initial begin
+    string name;
+    longint unsigned state;
+    longint seed;
+    name = $sformatf("%m");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    state = 64'hCBF2_9CE4_8422_2325 ^ seed;
+    for (int i = 0; i < name.len(); i++)
+      state = (state ^ name[i]) * 64'h0000_0100_0000_01B3;
+    if (!$isunknown(mem[0]))
+      for (int i = 0; i < 256; i++)
+        for (int j = 0; j < 2; j++) begin
+          state ^= state << 13;
+          state ^= state >> 7;
+          state ^= state << 17;
+          mem[i][64*j +: 64] <= state;
+        end
+  end
+`endif
+
   always @(posedge clk) begin
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;

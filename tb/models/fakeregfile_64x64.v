@@ -18,6 +18,32 @@ module fakeregfile_64x64 (
 
   reg [63:0] mem [0:63];
 
+  // Power-up contents
+  // Real macros power up with arbitrary words, so a two-state simulation
+  // starts from a pattern seeded by the instance name and the run's +seed.
+  // A four-state simulator keeps its unknown words, the stricter start.
+  // Yosys reads this file for the ports alone, hence SYNTHESIS.
+`ifndef SYNTHESIS
+  initial begin
+    string name;
+    longint unsigned state;
+    longint seed;
+    name = $sformatf("%m");
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    state = 64'hCBF2_9CE4_8422_2325 ^ seed;
+    for (int i = 0; i < name.len(); i++)
+      state = (state ^ name[i]) * 64'h0000_0100_0000_01B3;
+    if (!$isunknown(mem[0]))
+      for (int i = 0; i < 64; i++) begin
+        state ^= state << 13;
+        state ^= state >> 7;
+        state ^= state << 17;
+        mem[i] <= state;
+      end
+  end
+`endif
+
   always @(posedge rclk) begin
     if (ren_in) begin
       if (wen_in && (waddr_in == raddr_in))
