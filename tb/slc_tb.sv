@@ -1034,6 +1034,41 @@ module slc_tb;
     end while (status[2] && int'(status[20:12]) < at_least);
   endtask
 
+  // Tag faults
+
+  // Flip stored bits in the tag macro word that holds way key_way of a set,
+  // and the same bits in the model. Way w of local set s is lane w mod 4 of
+  // word s in one macro, beside the other ways of its group of four, so
+  // flips[k] lands on way 4 * (key_way / 4) + k. The macro is found by the
+  // entry of key_way, which must have drained from the write buffer.
+  task automatic flip_tag_bits(int slice, logic [SET_BITS-1:0] set, int key_way, logic [3:0][ENTRY_BITS-1:0] flips);
+    logic [ENTRY_BITS-1:0] key;
+    int unsigned applied;
+    int group;
+    if (model.hypotheses[slice][set] != 1) begin
+      model.fail($sformatf("testbench: slice %0d set %0d has %0d possible states for a tag fault", slice, set,
+                           model.hypotheses[slice][set]));
+      return;
+    end
+    key = model.hypothesis[slice][set][0].entries[key_way];
+    cycles(4);
+    applied = fakeram_256x128_faults::fault_applied;
+    fakeram_256x128_faults::fault_word = set[SET_BITS-1:1];
+    fakeram_256x128_faults::fault_key_lane = 2'(key_way % 4);
+    fakeram_256x128_faults::fault_key_entry = key;
+    fakeram_256x128_faults::fault_flips = flips;
+    fakeram_256x128_faults::fault_posted++;
+    cycles(2);
+    if (fakeram_256x128_faults::fault_applied != applied + 1) begin
+      model.fail($sformatf("testbench: %0d tag macros took the fault at slice %0d set %0d way %0d, entry %h",
+                           fakeram_256x128_faults::fault_applied - applied, slice, set, key_way, key));
+      return;
+    end
+    group = key_way / 4 * 4;
+    for (int k = 0; k < 4; k++)
+      model.hypothesis[slice][set][0].entries[group + k] ^= flips[k];
+  endtask
+
   // Pools of addresses
 
   task automatic fill_pool(int count, int vslice_choice, int sets, int pipe_choice = -1);

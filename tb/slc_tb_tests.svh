@@ -529,6 +529,11 @@
     int vslice;
     watchdog_cycles = 40000;
     start();
+    plru_cleared_case();
+
+    // The rest starts from empty sets and default masks
+    core_reset_pulse(RESET_NS);
+    enable_ports();
 
     // A clean-invalidate leaves PLRU alone. Every pipe fills one set in way
     // order, so ways 8 to 15 are the newest, and invalidates way 0. A miss that
@@ -568,6 +573,55 @@
     cycles(300);
     release_sinks();
     drain();
+  endtask
+
+  // The init sweep clears every PLRU word, whatever the macro held before.
+  // Partition 3 puts lines in ways 0, 4, 8 and 12 of each tested set, and the
+  // other twelve ways get valid entries by flipping their stored bits, so no
+  // fill has promoted them. Misses of partition 2 then take tree victims
+  // through nodes that only the sweep has set. The rows set and clear every
+  // bit of the PLRU word address.
+  task automatic plru_cleared_case();
+    int rows [16] = '{0, 1, 2, 4, 8, 16, 32, 64, 127, 126, 125, 123, 119, 111, 95, 63};
+    logic [SET_BITS-1:0] set;
+    logic [3:0][ENTRY_BITS-1:0] flips;
+    int vslice;
+    write_way_mask(3, 16'h1111);
+    write_way_mask(2, 16'hEEEE);
+
+    // Lines in ways 0, 4, 8 and 12
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      vslice = vslice_in_slice(pipe / 2);
+      foreach (rows[r]) begin
+        set = {8'(2 * rows[r]), 1'(pipe)};
+        for (int i = 0; i < 4; i++)
+          send(pipe % CLIENTS, model.make_addr(vslice, set, fresh_upper()), OP_READ, 0, 2'b11, 2'd3);
+      end
+    end
+    settle();
+
+    // Clean lines in the other ways, never promoted
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      foreach (rows[r]) begin
+        set = {8'(2 * rows[r]), 1'(pipe)};
+        for (int group = 0; group < 4; group++) begin
+          flips = '0;
+          for (int k = 1; k < 4; k++)
+            flips[k] = model.make_entry(TAG_BITS'(model.random32()), 2'b11, 2'b00, 2'd0);
+          flip_tag_bits(pipe / 2, set, 4 * group, flips);
+        end
+      end
+
+    // Tree victims
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      vslice = vslice_in_slice(pipe / 2);
+      foreach (rows[r]) begin
+        set = {8'(2 * rows[r]), 1'(pipe)};
+        for (int i = 0; i < 4; i++)
+          send(pipe % CLIENTS, model.make_addr(vslice, set, fresh_upper()), OP_READ, 0, 2'b11, 2'd2);
+      end
+    end
+    settle();
   endtask
 
   // Walks out and back, model.writebacks held behind back-pressure, and a walk under saturating traffic

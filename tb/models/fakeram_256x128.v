@@ -1,6 +1,23 @@
 // Simulation model of the kit's fakeram_256x128 single-port macro
 // A write replaces the word (the kit's own model ORs it in). The read data
 // changes only on a read, and is undefined in the cycle after a write.
+
+// Yosys reads this file for the ports alone, and its Verilog reader takes no
+// package, so the simulation-only parts stand behind SYNTHESIS.
+`ifndef SYNTHESIS
+// Stored-bit faults posted by the testbench. The macro whose word fault_word
+// holds fault_key_entry in lane fault_key_lane XORs fault_flips into that
+// word at its next clock edge.
+package fakeram_256x128_faults;
+  int unsigned fault_posted = 0;
+  int unsigned fault_applied = 0;
+  logic [7:0] fault_word = '0;
+  logic [1:0] fault_key_lane = '0;
+  logic [31:0] fault_key_entry = '0;
+  logic [127:0] fault_flips = '0;
+endpackage
+`endif
+
 module fakeram_256x128 (
   output reg [127:0] rd_out,
   input [7:0] addr_in,
@@ -12,12 +29,15 @@ module fakeram_256x128 (
 
   reg [127:0] mem [0:255];
 
+`ifndef SYNTHESIS
+  import fakeram_256x128_faults::*;
+
+  int unsigned faults_taken = 0;
+
   // Power-up contents
   // Real macros power up with arbitrary words, so a two-state simulation
   // starts from a pattern seeded by the instance name and the run's +seed.
   // A four-state simulator keeps its unknown words, the stricter start.
-  // Yosys reads this file for the ports alone, hence SYNTHESIS.
-`ifndef SYNTHESIS
   initial begin
     string name;
     longint unsigned state;
@@ -40,6 +60,15 @@ module fakeram_256x128 (
 `endif
 
   always @(posedge clk) begin
+`ifndef SYNTHESIS
+    if (fault_posted != faults_taken) begin
+      faults_taken = fault_posted;
+      if (mem[fault_word][32*fault_key_lane +: 32] == fault_key_entry) begin
+        mem[fault_word] <= mem[fault_word] ^ fault_flips;
+        fault_applied = fault_applied + 1;
+      end
+    end
+`endif
     if (ce_in && we_in)
       mem[addr_in] <= wd_in;
     if (ce_in && !we_in)
