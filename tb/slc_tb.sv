@@ -358,6 +358,7 @@ module slc_tb;
   longint results_total = 0;
   longint hits_total = 0;
   longint results_on_link [PIPES];
+  longint parity_results = 0;
 
   bit measuring = 1'b0;
   longint measured_cycles = 0;
@@ -611,6 +612,8 @@ module slc_tb;
     int latency;
     results_total++;
     results_on_link[pipe]++;
+    if (seen.parity_error)
+      parity_results++;
     if (seen.kind == RESULT_FLUSH) begin
       if (record_timing)
         timings.push_back('{pipe, -1, 0, 0, cycle, seen});
@@ -886,6 +889,7 @@ module slc_tb;
 
   function automatic void restart_model();
     model.reset_model();
+    parity_results = 0;
     command_writes = 0;
     last_reject = -1;
     closing = 1'b0;
@@ -1036,6 +1040,18 @@ module slc_tb;
 
   // Tag faults
 
+  // Way that holds a line in the model, or -1
+  function automatic int way_of(int slice, logic [ADDR_BITS-1:0] addr);
+    logic [SET_BITS-1:0] set;
+    set_state_t state;
+    set = model.hash_set(addr);
+    state = model.hypothesis[slice][set][0];
+    for (int w = 0; w < WAYS; w++)
+      if (model.usable(state.entries[w]) && state.entries[w][TAG_BITS-1:0] == addr[32:9])
+        return w;
+    return -1;
+  endfunction
+
   // Flip stored bits in the tag macro word that holds way key_way of a set,
   // and the same bits in the model. Way w of local set s is lane w mod 4 of
   // word s in one macro, beside the other ways of its group of four, so
@@ -1067,6 +1083,18 @@ module slc_tb;
     group = key_way / 4 * 4;
     for (int k = 0; k < 4; k++)
       model.hypothesis[slice][set][0].entries[group + k] ^= flips[k];
+  endtask
+
+  // Flip the parity bit of the entry in one way
+  task automatic break_parity(int slice, logic [SET_BITS-1:0] set, int way);
+    logic [3:0][ENTRY_BITS-1:0] flips;
+    if (way < 0) begin
+      model.fail($sformatf("testbench: no line to break in slice %0d set %0d", slice, set));
+      return;
+    end
+    flips = '0;
+    flips[way % 4] = ENTRY_BITS'(1) << 30;
+    flip_tag_bits(slice, set, way, flips);
   endtask
 
   // Pools of addresses

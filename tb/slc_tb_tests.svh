@@ -1181,6 +1181,7 @@
       model.fail($sformatf("STATUS after a ring reset reads %h", value));
     release_sinks();
     drain();
+    parity_count_case();
 
     // Frames to core registers during a core reset come back with done clear
     sources(SOURCE_POOL, 40);
@@ -1202,6 +1203,58 @@
     fill_pool(200, -1, 32);
     sources(SOURCE_POOL, 40);
     cycles(500);
+  endtask
+
+  // Tag parity errors and PARITY_COUNT. In one set of every pipe a dirty line
+  // and a clean line get parity errors. The dirty one is still used, the
+  // clean one is not, and reads without allocation leave both in place, so
+  // every lookup of the set reports the error. The counter passes 32.
+  task automatic parity_count_case();
+    logic [ADDR_BITS-1:0] dirty_line [PIPES];
+    logic [ADDR_BITS-1:0] clean_line [PIPES];
+    logic [ADDR_BITS-1:0] other_line [PIPES];
+    logic [SET_BITS-1:0] set;
+    int slice;
+    int vslice;
+    longint counted;
+    write_way_mask(0, '1);
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      vslice = vslice_in_slice(pipe / 2);
+      set = random_set_of_pipe(pipe);
+      dirty_line[pipe] = model.make_addr(vslice, set, fresh_upper());
+      clean_line[pipe] = model.make_addr(vslice, set, fresh_upper());
+      other_line[pipe] = model.make_addr(vslice, set, fresh_upper());
+      send(pipe % CLIENTS, dirty_line[pipe], OP_WRITE);
+      send(pipe % CLIENTS, clean_line[pipe], OP_READ);
+      send(pipe % CLIENTS, other_line[pipe], OP_READ);
+    end
+    settle();
+
+    // Parity bits flipped
+    counted = parity_results;
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      slice = pipe / 2;
+      set = model.hash_set(dirty_line[pipe]);
+      break_parity(slice, set, way_of(slice, dirty_line[pipe]));
+      break_parity(slice, set, way_of(slice, clean_line[pipe]));
+    end
+
+    // Lookups of the set: hit, miss, hit, then the dirty line leaves
+    for (int round = 0; round < 2; round++)
+      for (int pipe = 0; pipe < PIPES; pipe++) begin
+        send(pipe % CLIENTS, dirty_line[pipe], OP_READ_NO_ALLOC);
+        send(pipe % CLIENTS, clean_line[pipe], OP_READ_NO_ALLOC);
+        send(pipe % CLIENTS, other_line[pipe], OP_READ_NO_ALLOC);
+      end
+    for (int pipe = 0; pipe < PIPES; pipe++)
+      send(pipe % CLIENTS, dirty_line[pipe], OP_CLEAN_INVALIDATE);
+    settle();
+    if (parity_results - counted != 7 * PIPES)
+      model.fail($sformatf("%0d results with parity errors, expected %0d", parity_results - counted, 7 * PIPES));
+
+    // A write to the counter is ignored, and the read after it sees every result
+    ring_write(REG_PARITY_COUNT, 32'h0);
+    expect_register(REG_PARITY_COUNT, 32'(parity_results), "PARITY_COUNT after tag parity errors");
   endtask
 
   // Each reset alone and together in mid-traffic, and resets across a ring write
