@@ -359,6 +359,7 @@ module slc_tb;
   longint hits_total = 0;
   longint results_on_link [PIPES];
   longint parity_results = 0;
+  longint parity_writebacks = 0;
 
   bit measuring = 1'b0;
   longint measured_cycles = 0;
@@ -612,8 +613,11 @@ module slc_tb;
     int latency;
     results_total++;
     results_on_link[pipe]++;
-    if (seen.parity_error)
+    if (seen.parity_error) begin
       parity_results++;
+      if (seen.kind == RESULT_FLUSH)
+        parity_writebacks++;
+    end
     if (seen.kind == RESULT_FLUSH) begin
       if (record_timing)
         timings.push_back('{pipe, -1, 0, 0, cycle, seen});

@@ -633,6 +633,7 @@
     logic [ADDR_BITS-1:0] second_line;
     logic [ADDR_BITS-1:0] addr;
     logic [31:0] status;
+    longint walk_parity;
     watchdog_cycles = 250000;
     start();
     parts_in_use = 4'b0001;
@@ -640,6 +641,11 @@
     // Commands that must be rejected while idle
     walk_command(CMD_MOVE, 1, 1, REJECT_DESTINATION);
     walk_command(CMD_POWER_UP, 2, 0, REJECT_SLICE_STATE);
+
+    // Parity errors that the walk meets
+    parity_lines(1, 42);
+    parity_lines(1, 43);
+    walk_parity = parity_writebacks;
 
     // Lines of virtual slice 1, clean and dirty
     for (int i = 0; i < 256; i++) begin
@@ -693,6 +699,9 @@
     sources(SOURCE_POOL, 15);
     wait_command();
     drain();
+    if (parity_writebacks - walk_parity != 4)
+      model.fail($sformatf("the walk wrote back %0d lines with parity errors, expected ways 3 and 7 of sets 42 and 43",
+                           parity_writebacks - walk_parity));
 
     // Virtual slice 2 stays in slice 2 and has a few lines in its even sets
     for (int i = 0; i < 8; i++) begin
@@ -746,6 +755,25 @@
     walk_behind_streams(1, 1, 2);
     walk_behind_streams(0, 0, 1);
     walk_model_cases();
+  endtask
+
+  // Dirty lines of one virtual slice in ways 0 to 7 of an empty set and a
+  // clean one in way 8, then parity errors in ways 3, 7 and 8. A flush writes
+  // back ways 3 and 7 with parity_error set and the other dirty ways without,
+  // and leaves way 8, which is not usable, as it is.
+  task automatic parity_lines(int vslice, logic [SET_BITS-1:0] set);
+    int slice;
+    slice = model.remap[vslice];
+    for (int w = 0; w < 8; w++)
+      send(0, model.make_addr(vslice, set, fresh_upper()), OP_WRITE);
+    send(0, model.make_addr(vslice, set, fresh_upper()), OP_READ);
+    settle();
+    for (int w = 0; w <= 8; w++)
+      if (!model.usable(model.hypothesis[slice][set][0].entries[w]))
+        model.fail($sformatf("testbench: way %0d of slice %0d set %0d holds no line", w, slice, set));
+    break_parity(slice, set, 3);
+    break_parity(slice, set, 7);
+    break_parity(slice, set, 8);
   endtask
 
   // Counterexamples of the walk model: virtual slice 1 moves from slice 1 to
