@@ -35,20 +35,26 @@ module fakeram_256x128 (
   int unsigned faults_taken = 0;
 
   // Power-up contents
-  // Real macros power up with arbitrary words, so a two-state simulation
-  // starts from a pattern seeded by the instance name and the run's +seed.
-  // A four-state simulator keeps its unknown words, the stricter start.
+  // Real macros power up with arbitrary words. Where the simulator starts
+  // them at zero, as Verilator does unless told otherwise, they take a
+  // pattern seeded by the instance name and the run's +seed. An unknown,
+  // random or all-ones start that the simulator chose is kept.
   initial begin
     string name;
     longint unsigned state;
     longint seed;
+    bit blank;
+    blank = 1'b1;
+    for (int i = 0; i < 256; i++)
+      if (mem[i] !== '0)
+        blank = 1'b0;
     name = $sformatf("%m");
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     state = 64'hCBF2_9CE4_8422_2325 ^ seed;
     for (int i = 0; i < name.len(); i++)
       state = (state ^ name[i]) * 64'h0000_0100_0000_01B3;
-    if (!$isunknown(mem[0]))
+    if (blank)
       for (int i = 0; i < 256; i++)
         for (int j = 0; j < 2; j++) begin
           state ^= state << 13;
