@@ -60,3 +60,4 @@ slc_top_route_6_pdnrepair,slc_top,route,566b4da,,,,,,,,make signoff's top route 
 slc_top_route_6_v1,slc_top,route,c132098,,,,,,,,as slc_top_route_6_pdnrepair without the repair: the same 63933 and 41094 violations after iterations 0 and 1; stopped, and the top now routes without the V1 spacing
 slc_top_route_6,slc_top,final,4de1987,12.0,0.0,5.0,0,49,4151.4,34268,make signoff from a clean checkout on the slice of slc_slice_route_6; routed without the router's V1 spacing; three-round ECO counting only limited pins; whole sign-off FAIL on the record check (runs/signoff.csv then held text) and open on DRC and levels; every timing check, slew and IR pass; flat timing +8.7 ps setup (SS) and +5.0 ps hold (FF)
 slc_top_route_6_signoff2,slc_top,final,a884de1,12.0,0.0,5.0,0,49,4151.4,34268,second whole sign-off run of slc_top_route_6 with numbers only in runs/signoff.csv: FAIL on the record check again (drc_violations and ir_drop_pct recorded but not measured by it); open on DRC and levels; everything else passes
+slc_slice_route_7,slc_slice,final,8958b11,9.4,0.0,8.1,0,0,6569.9,44403,make signoff resumed from the ECO of slc_slice_route_6 with flow/scripts/v1_clear.tcl: 66 scan flops mirrored away from the supply via stacks; SIGNOFF PASS (second whole run on commit 26c2c5e after the stale DRC pending row went); no V1 marker in a full-chip run of the deck's V1 rules
