@@ -245,6 +245,23 @@ dict for {name net} $weak_nets {
   }
 }
 source $::env(SLC_ROOT)/flow/scripts/slew_repeaters.tcl
+
+# Loads on both sides of the driver
+# Split by distance from the driver, the far half of such a net can centre on
+# the driver itself. On the routed top of run slc_top_route_7 a BUFx5 fed
+# seven loads within 26 um and two more 41 and 58 um north of it (360 ps at
+# SS at sign-off), and its far half centred 14.4 um away, inside the 20 um
+# where no repeater goes. Such nets take the two-means groups instead.
+rename slew_rep_halves slew_rep_halves_by_distance
+proc slew_rep_halves {sinks dx dy} {
+  set halves [slew_rep_halves_by_distance $sinks $dx $dy]
+  lassign [slew_rep_centre [lindex $halves 1]] cx cy
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {abs($cx - $dx) + abs($cy - $dy) >= 20 * $dbu} {
+    return $halves
+  }
+  return [lindex [slew_rep_groups $sinks] 0]
+}
 slew_repeaters $still_weak $slew_target 20 60 BUFx4_ASAP7_75t_R
 
 # Buffers for the rest. Registers and clock gates keep their size: a larger
