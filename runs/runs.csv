@@ -61,3 +61,5 @@ slc_top_route_6_v1,slc_top,route,c132098,,,,,,,,as slc_top_route_6_pdnrepair wit
 slc_top_route_6,slc_top,final,4de1987,12.0,0.0,5.0,0,49,4151.4,34268,make signoff from a clean checkout on the slice of slc_slice_route_6; routed without the router's V1 spacing; three-round ECO counting only limited pins; whole sign-off FAIL on the record check (runs/signoff.csv then held text) and open on DRC and levels; every timing check, slew and IR pass; flat timing +8.7 ps setup (SS) and +5.0 ps hold (FF)
 slc_top_route_6_signoff2,slc_top,final,a884de1,12.0,0.0,5.0,0,49,4151.4,34268,second whole sign-off run of slc_top_route_6 with numbers only in runs/signoff.csv: FAIL on the record check again (drc_violations and ir_drop_pct recorded but not measured by it); open on DRC and levels; everything else passes
 slc_slice_route_7,slc_slice,final,8958b11,9.4,0.0,8.1,0,0,6569.9,44403,make signoff resumed from the ECO of slc_slice_route_6 with flow/scripts/v1_clear.tcl: 66 scan flops mirrored away from the supply via stacks; SIGNOFF PASS (second whole run on commit 26c2c5e after the stale DRC pending row went); no V1 marker in a full-chip run of the deck's V1 rules
+slc_top_route_7,slc_top,final,8958b11,11.6,0.0,5.1,0,0,4090.6,33417,make signoff on the slice of slc_slice_route_7; three-round ECO; whole sign-off FAIL on electrical only (two loads of one BUFx5 net at 360 and 357 ps at SS; the repeater step's far half centred on the driver); DRC levels and record pass; flat timing -37.2 ps setup (SS) and -0.3 ps hold (FF) on two top port paths
+slc_top_route_7b,slc_top,final,1f61ab5,10.8,0.0,5.3,0,0,4090.5,33413,the ECO of slc_top_route_7 rerun on its routed database with two-means groups for nets whose far half centres on the driver; whole sign-off SIGNOFF PASS (29 checks); flat timing -27.7 ps setup at SS on the req3_ready port path

@@ -4,33 +4,33 @@ slc_slice,bench_latency_cycles,9
 slc_slice,bench_lookups_per_cycle,4
 slc_slice,bench_mixed_lookups_per_cycle,4
 slc_slice,bench_random_lookups_per_cycle,3.971
-slc_slice,cell_area_um2,6569.47
+slc_slice,cell_area_um2,6569.91
 slc_slice,core_area_um2,34931.6
 slc_slice,die_area_um2,35765.8
 slc_slice,excepted_endpoints,8
 slc_slice,exceptions,2
-slc_slice,hold_slack_ns,0.00909
+slc_slice,hold_slack_ns,0.008149
 slc_slice,period_ns,1.25
-slc_slice,power_mw,64.5253
-slc_slice,setup_slack_ns,0.008667
+slc_slice,power_mw,64.5278
+slc_slice,setup_slack_ns,0.009385
 slc_slice,synth_cells,36573
 slc_slice,timed_endpoints,38553
-slc_slice,wire_length_um,601913
+slc_slice,wire_length_um,601930
 slc_top,bench_cold_000f_lookups_per_cycle,4
 slc_top,bench_latency_cycles,9
 slc_top,bench_lookups_per_cycle,4
 slc_top,bench_mixed_lookups_per_cycle,4
 slc_top,bench_random_lookups_per_cycle,3.971
-slc_top,cell_area_um2,4151.44
+slc_top,cell_area_um2,4090.52
 slc_top,core_area_um2,190259
 slc_top,die_area_um2,191133
 slc_top,excepted_endpoints,1766
 slc_top,exceptions,19
-slc_top,hold_slack_ns,0.005003
+slc_top,hold_slack_ns,0.005343
 slc_top,max_delays_ns,1.25
 slc_top,period_ns,1.25
-slc_top,power_mw,295.297
-slc_top,setup_slack_ns,0.012041
+slc_top,power_mw,295.242
+slc_top,setup_slack_ns,0.010843
 slc_top,synth_cells,22629
 slc_top,timed_endpoints,25630
-slc_top,wire_length_um,659263
+slc_top,wire_length_um,655513

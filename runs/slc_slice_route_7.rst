@@ -14,7 +14,7 @@ unchanged inputs and kept their databases, so the slice differs from run 6
 only from its ECO on.
 
 Cause and fix
------------
+-------------
 
 The deck's rule is edge-based. V1.S.3 asks 30 nm corner to corner between
 two V1 edges that no M2 end cap touches, where an end cap is M2 running more

@@ -112,3 +112,10 @@ if {$count == 0} {
 }
 puts [format "flat_timing %s: %d paths across slice edges, capture minus launch clock %.1f to %.1f ps" \
   $corner $count $worst_early $worst_late]
+
+# Verdict of the corner
+if {$worst_setup < 0 || $worst_hold < 0} {
+  puts "flat_timing $corner: FAIL"
+  exit 1
+}
+puts "flat_timing $corner: PASS"

@@ -128,8 +128,10 @@ slc_top-report: slc_top-place
 # netlists and extracted wires of both levels, one corner a session
 slc_top-flat-timing:
 	@mkdir -p $(TOP)/flat
+	status=0; \
 	for corner in slow fast; do \
 	  CORNER=$$corner REPORT_DIR=$(TOP)/flat sta -no_init -exit scripts/flat_timing.tcl \
-	    > $(TOP)/flat/flat_$$corner.log 2>&1 || { tail -n 20 $(TOP)/flat/flat_$$corner.log; exit 1; }; \
-	  tail -n 6 $(TOP)/flat/flat_$$corner.log; \
-	done
+	    > $(TOP)/flat/flat_$$corner.log 2>&1 || status=1; \
+	  tail -n 7 $(TOP)/flat/flat_$$corner.log; \
+	done; \
+	exit $$status
