@@ -8,7 +8,7 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_7`; r
 
 ## Status
 
-Both levels end their whole sign-off runs with **SIGNOFF PASS**: the slice in run `slc_slice_route_7` (27 checks passed) and the top in run `slc_top_route_7b` (29 checks passed, the slice's level among them). The design is still not ready for hand-off, because one of the project's own checks fails: flat timing across both levels misses setup by 27.7 ps at SS on one port path of the top (from the core reset synchronizer to `req3_ready`), which sign-off of the top alone, with the slices as views, passes. `make signoff` therefore ends in failure. Every open item is listed in `signoff/pending` and below. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+Both levels end their whole sign-off runs with **SIGNOFF PASS**: the slice in run `slc_slice_route_7` (27 checks passed) and the top in run `slc_top_route_7b` (29 checks passed, the slice's level among them). The design is still not ready for hand-off, because one of the project's own checks fails: flat timing across both levels misses setup by 27.7 ps at SS on one port path of the top (from the core reset synchronizer to `req3_ready`), which sign-off of the top alone, with the slices as views, passes. `make signoff` therefore ends in failure. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit a939220 with an empty HOME (17 steps passed, none failed, 17 minutes). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
 The slice's figures come from `make -j2 signoff NUM_CORES=8` on commit 8958b11, resumed in the clone that built runs `slc_slice_route_6` and `slc_top_route_6` from an empty build folder. Synthesis to routing of the slice had unchanged inputs and kept their databases, and the top was built again from synthesis on the new slice views (run `slc_top_route_7`, commit 8958b11). The slice's whole sign-off was run a second time on commit 26c2c5e, once the bench injected tag faults and a stale pending row had gone. Run `slc_top_route_7b` reran the top's ECO and final stages on commit 1f61ab5, in a second clone holding copies of those databases, followed by the top's whole sign-off and the scripts of `make checks`, run one by one once the top's report was in. No run of this state has started from an empty build folder. Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`), with the run records `runs/slc_slice_route_7.rst` and `runs/slc_top_route_7.rst`.
 
