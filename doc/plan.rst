@@ -311,7 +311,7 @@ Top clock tree
 
 The routed slice (run ``slc_slice_route_2g``) clocks its registers at a mean of 370.6 ps after its ``clk`` pin at the slow corner, 273.5 ps at typical and 220.2 ps at the fast corner, as sign-off measures them. Its Liberty views count that insertion into every arc, because they are written from the routed slice with propagated clocks.
 
-The slice's insertion is longer than the top's own tree, so the top cannot hang the slices on its tree at any depth. Each slice's ``slc_clock_gate`` stands beside the slice's clock pin instead and is fed from the root through a buffered spine of its own, and the four slice pins are levelled within about 10 ps. The slice's clock pin loads 23 fF, which the ICGx1 in the gate drives slowly (about 190 ps at the slow corner), so a BUFx12 between the gate and the pin drives it. The top's own registers get delay buffers in their trunk until their mean arrival matches the slices' registers, the pin arrival plus the routed slice's 380 ps at the slow corner (run ``slc_slice_route_5``; 371 ps in run ``slc_slice_route_2g``). A BUFx2 stage is about 23 ps there, so the two are matched to within half a stage. On routed wires the top's tree read 57 to 87 ps later against the slice pins than the placement estimate had it (run ``slc_top_route_3e``), so the tree stage aims the trunk 60 ps early (``SLC_TRUNK_ROUTED_LATE_PS``), and the post-route ECO measures the mean again on the extraction and takes out whole trunk stages for what is left; on run ``slc_top_route_4`` the routed top registers stood within 2 ps of the slices' before the ECO. Every new clock buffer is legalized before the arrivals are measured, because legalization moved the stacked trunk buffers far enough to add about 50 ps (run ``slc_top_cts_3a``). The queue macros are clocked about 100 ps ahead of the top's registers, as the SRAMs are in the slice.
+The slice's insertion is longer than the top's own tree, so the top cannot hang the slices on its tree at any depth. Each slice's ``slc_clock_gate`` stands beside the slice's clock pin instead and is fed from the root through a buffered spine of its own, and the four slice pins are levelled within about 10 ps. The slice's clock pin loads 23 fF, which the ICGx1 in the gate drives slowly (about 190 ps at the slow corner), so a BUFx12 between the gate and the pin drives it. The top's own registers get delay buffers in their trunk until their mean arrival matches the slices' registers, the pin arrival plus the routed slice's 380 ps at the slow corner (run ``slc_slice_route_5``; 371 ps in run ``slc_slice_route_2g``). A BUFx2 stage is about 23 ps there, so the two are matched to within half a stage. On routed wires the top's tree read 57 to 87 ps later against the slice pins than the placement estimate had it (run ``slc_top_route_3e``), so the tree stage aims the trunk 60 ps early (``SLC_TRUNK_ROUTED_LATE_PS``), and the post-route ECO measures the mean again on the extraction and takes out whole trunk stages for what is left; on run ``slc_top_route_4`` the routed top registers stood within 2 ps of the slices' before the ECO. The slice's own 380 ps counts from an ideal edge at its port and so includes the BUFx4 driving cell of the slice's constraints; in the top a BUFx12 drives the pin, and the slice's registers are clocked 341.4 ps after it at the slow corner, midway between early and late (flat timing of run ``slc_top_route_7b``, mean over the 28,460 slice registers). The ECO therefore aims the top's registers at the mean of the four slice pins plus 341.4 ps, the mean that flat timing takes for the port budgets: aimed at the latest pin plus 380 ps, the top's registers of run ``slc_top_route_7b`` stood 42 ps (the ECO's reading of the routed wires) to 55 ps (flat timing) after that mean, and a port path of the top missed setup by 27.7 ps in flat timing. Every new clock buffer is legalized before the arrivals are measured, because legalization moved the stacked trunk buffers far enough to add about 50 ps (run ``slc_top_cts_3a``). The queue macros are clocked about 100 ps ahead of the top's registers, as the SRAMs are in the slice.
 
 Paths between the levels share only the root, so the 5% derates act on nearly the whole latency on both sides, about 700 ps each at the slow corner, which costs such a path about 70 ps of setup and of hold. The top pays the hold part with hold buffers at the slice inputs, and flat timing across the levels shows what remains (see the review table).
 

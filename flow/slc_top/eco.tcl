@@ -101,30 +101,50 @@ set slew_target 300
 # slice's clock pin plus its insertion delay, SLC_SLICE_INSERTION_PS) on the
 # placement estimate. On the routed wires of run slc_top_route_3e the top's
 # registers came 57 ps later than that, and the hold misses from the slices'
-# scan outputs into the lane registers follow from it. Here the mean is read
-# on the extracted wires at SS and the last BUFx2 stages of the trunk delay
-# (clk_trunk_delay_N, about 25 ps each on the routed trunk) come out until it
-# is within half a stage. Their neighbours' wires are rerouted below.
-proc register_mean {} {
-  set values {}
-  foreach group [clock_groups [[ord::get_db_block] findNet clk]] {
-    foreach iterm [lindex $group 2] {
-      if {[[[$iterm getInst] getMaster] isBlock]} continue
-      lappend values [get_property [get_pins [iterm_pin_name $iterm]] arrival_max_rise]
-    }
+# scan outputs into the lane registers follow from it. Here both means are
+# read on the extracted wires at SS, midway between early and late as the
+# sign-off's port budgets read them, and the last BUFx2 stages of the trunk
+# delay (clk_trunk_delay_N, about 25 ps each on the routed trunk) come out
+# until the top's registers are within half a stage of the slices'. Their
+# neighbours' wires are rerouted below.
+#
+# The slices' side is the mean of the four clock pins plus the insertion
+# after the pin, slice_pin_insertion_ps. Flat timing of run slc_top_route_7b
+# (both final netlists and their extracted wires) read the 28,460 slice
+# registers at a mean of 720.0 ps and the four slice pins, driven by their
+# BUFx12, at 345.2 to 403.7 ps (mean 378.6 ps), so 341.4 ps after the pin.
+# SLC_SLICE_INSERTION_PS (380 ps) is the slice's own sign-off figure, which
+# counts from an ideal edge at its port and so includes the BUFx4 that the
+# specification puts in front of every input; in the top a BUFx12 drives the
+# pin and is on the top's tree. With the latest pin plus 380 ps as the goal,
+# the ECO of that run kept all eleven trunk stages, the top's registers stood
+# at 775.0 ps against the 725.4 ps mean of all registers, and the port path
+# from the core reset synchronizer to req3_ready missed setup by 27.7 ps at SS
+# in flat timing, whose reference register (nearest that mean) sits in a
+# slice. The same offset costs hold on the client inputs at FF (+1.2 ps in
+# flat timing, six hold buffers on such an input).
+set slice_pin_insertion_ps 341.4
+proc slow_mid_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $times clk slow]} {
+    error "eco: no clk arrival at SS at $pin_name"
   }
-  if {[llength $values] == 0} {
-    error "eco: no register on the clock tree"
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+  return [sta::time_sta_ui [dict get $times clk slow]]
 }
-set latest 0
+sta::worst_slack_cmd max
+set pin_times {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "slc_slice"} continue
-  set latest [expr {max($latest, [get_property [get_pins [$inst getName]/clk] arrival_max_rise])}]
+  set time [slow_mid_arrival [$inst getName]/clk]
+  puts [format "eco: %s clock pin at %.1f ps at SS" [$inst getName] $time]
+  lappend pin_times $time
 }
-set goal [expr {$latest + $::env(SLC_SLICE_INSERTION_PS)}]
-set mean [register_mean]
+if {[llength $pin_times] != 4} {
+  error "eco: [llength $pin_times] slice clock pins, expected 4"
+}
+set goal [expr {[tcl::mathop::+ {*}$pin_times] / 4.0 + $slice_pin_insertion_ps}]
+set mean [mean_clock_arrival clk slow]
 set trunk {}
 for {set index 0} {[$block findInst clk_trunk_delay_$index] ne "NULL"} {incr index} {
   lappend trunk [$block findInst clk_trunk_delay_$index]
@@ -552,5 +572,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 report_eco "after routing"
-set mean [register_mean]
+sta::worst_slack_cmd max
+set pin_times {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "slc_slice"} {
+    lappend pin_times [slow_mid_arrival [$inst getName]/clk]
+  }
+}
+set goal [expr {[tcl::mathop::+ {*}$pin_times] / 4.0 + $slice_pin_insertion_ps}]
+set mean [mean_clock_arrival clk slow]
 puts [format "eco: top registers at %.1f ps against %.1f ps for the slice registers, after routing" $mean $goal]
