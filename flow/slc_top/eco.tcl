@@ -258,10 +258,19 @@ dict for {name net} $weak_nets {
 # such repeaters' nets through the congested east half of the west strip
 # (40 fF and 6.4 kOhm for 52 um), and 11 to 22 repeater inputs ended over
 # the limit.
+# The repeater step finds nets by their database names, in which the
+# brackets of an escaped Verilog name carry a backslash; by the timer's name
+# (g_client[0].u_steer.set_mask[76]) it found no net and skipped it without
+# a word, and that net kept 413 ps at SS at sign-off (run
+# slc_top_eco_trial_8).
 set still_weak {}
 dict for {name net} $weak_nets {
   if {[worst_slew $net] > $slew_target} {
-    lappend still_weak $name
+    set db_net [sta::sta_to_db_net $net]
+    if {$db_net eq "NULL" || $db_net eq ""} {
+      error "eco: net $name is not in the database"
+    }
+    lappend still_weak [$db_net getName]
   }
 }
 source $::env(SLC_ROOT)/flow/scripts/slew_repeaters.tcl
