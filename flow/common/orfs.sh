@@ -106,11 +106,15 @@ case $stage in
     ;;
   top_eco)
     # The top's ECO (flow/slc_top/eco.tcl), in the same two sessions, in
-    # three rounds: each repairs on the extraction of the one before, since
-    # the repair reads stale wires for every net that it changes. Run
-    # slc_top_route_5 needed the third to close.
-    # SLC_ECO_ROUNDS="2 3" resumes from a saved eco.odb.
-    for round in ${SLC_ECO_ROUNDS:-1 2 3}; do
+    # three rounds or more: each repairs on the extraction of the one before,
+    # since the repair reads stale wires for every net that it changes. Run
+    # slc_top_route_5 needed the third to close. From the third on, another
+    # round follows while the last one left a negative worst slack on its new
+    # extraction (5_4_eco.slack), up to five: the third round of run
+    # slc_top_route_8 left one endpoint at -0.87 ps.
+    # SLC_ECO_ROUNDS="2 3" resumes from a saved eco.odb and runs exactly
+    # the rounds named.
+    for round in ${SLC_ECO_ROUNDS:-1 2 3 4 5}; do
       from=eco
       if [ "$round" = 1 ]; then
         from=route
@@ -124,6 +128,11 @@ case $stage in
       done
       cp "$results/5_4_eco.odb" "$build/eco.odb"
       cp "$results/5_4_eco.sdc" "$build/eco.sdc"
+      test -s "$results/5_4_eco.slack" || { echo "top_eco: round $round wrote no verdict" >&2; exit 1; }
+      echo "top_eco: round $round: $(cat "$results/5_4_eco.slack")"
+      if [ -z "${SLC_ECO_ROUNDS:-}" ] && [ "$round" -ge 3 ] && grep -q '^met ' "$results/5_4_eco.slack"; then
+        break
+      fi
     done
     ;;
   final)

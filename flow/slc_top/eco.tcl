@@ -591,3 +591,14 @@ foreach inst [$block getInsts] {
 set goal [expr {[tcl::mathop::+ {*}$pin_times] / 4.0 + $slice_pin_insertion_ps}]
 set mean [mean_clock_arrival clk slow]
 puts [format "eco: top registers at %.1f ps against %.1f ps for the slice registers, after routing" $mean $goal]
+
+# The round's verdict, which the stage reads to decide on another round
+# (flow/common/orfs.sh, top_eco): met when the worst setup and hold slack of
+# every corner are at least zero on the new extraction.
+set setup_after [sta::worst_slack -max]
+set hold_after [sta::worst_slack -min]
+set verdict [expr {$setup_after >= 0 && $hold_after >= 0 ? "met" : "unmet"}]
+set handle [open $::env(RESULTS_DIR)/5_4_eco.slack w]
+puts $handle [format "%s setup %.2f hold %.2f" $verdict $setup_after $hold_after]
+close $handle
+puts [format "eco: round %s, setup %.2f ps, hold %.2f ps after routing" $verdict $setup_after $hold_after]
