@@ -124,7 +124,7 @@ case $stage in
       rm -f "$results"/5_4_eco*
       for step in extract repair; do
         orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
-          RUN_LOG_NAME_STEM="5_4_eco_${round}_$step" SLC_ECO_STEP=$step
+          RUN_LOG_NAME_STEM="5_4_eco_${round}_$step" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round
       done
       cp "$results/5_4_eco.odb" "$build/eco.odb"
       cp "$results/5_4_eco.sdc" "$build/eco.sdc"

@@ -301,7 +301,16 @@ repair_design -slew_margin $slew_margin -verbose
 # Setup
 # Sizing, buffering and threshold swaps within LVT and RVT, on the extracted
 # wires of every net that the repair leaves alone.
-repair_timing -setup -setup_margin $setup_margin -verbose
+# From the fourth round on, the repair keeps 20 ps and swaps no pins. The
+# fourth round of run slc_top_route_8b found one endpoint at -0.87 ps,
+# mended it by one pin swap to +10.9 ps on the estimate, and read -5.2 ps
+# once the two changed nets were routed again.
+set setup_options {}
+if {[info exists ::env(SLC_ECO_ROUND)] && $::env(SLC_ECO_ROUND) >= 4} {
+  set setup_margin 20
+  set setup_options {-skip_pin_swap}
+}
+repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 
 # Hold
 repair_timing -hold -hold_margin $hold_margin -verbose
