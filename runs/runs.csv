@@ -64,3 +64,6 @@ slc_slice_route_7,slc_slice,final,8958b11,9.4,0.0,8.1,0,0,6569.9,44403,make sign
 slc_top_route_7,slc_top,final,8958b11,11.6,0.0,5.1,0,0,4090.6,33417,make signoff on the slice of slc_slice_route_7; three-round ECO; whole sign-off FAIL on electrical only (two loads of one BUFx5 net at 360 and 357 ps at SS; the repeater step's far half centred on the driver); DRC levels and record pass; flat timing -37.2 ps setup (SS) and -0.3 ps hold (FF) on two top port paths
 slc_top_route_7b,slc_top,final,1f61ab5,10.8,0.0,5.3,0,0,4090.5,33413,the ECO of slc_top_route_7 rerun on its routed database with two-means groups for nets whose far half centres on the driver; whole sign-off SIGNOFF PASS (29 checks); flat timing -27.7 ps setup at SS on the req3_ready port path
 slc_top_eco_trial_8,slc_top,final,0522626,12.6,0.0,5.1,0,0,4143.7,,the ECO of slc_top_route_7 rerun on its routed database with the trunk levelled to the mean of the slice pins plus 341.4 ps (two more trunk stages out; 932 hold buffers in round 1); flat timing passes (+9.5 ps setup SS, +5.1 ps hold FF); whole sign-off FAIL on electrical only: one net with brackets in its name skipped by the repeater step (413 ps at SS)
+slc_slice_route_8,slc_slice,final,2a06208,9.4,0.0,8.1,0,0,6569.9,44403,make -j2 signoff NUM_CORES=8 from an empty build folder; every stage ran; final netlist LEF and Liberty identical to slc_slice_route_7 (MD5); SIGNOFF PASS (27 checks)
+slc_top_route_8,slc_top,final,c37d314,-0.9,-0.9,5.0,0,0,4144.6,34150,the same make from an empty build folder; routing identical to slc_top_route_7; ECO with the slices' mean as trunk goal and the repeater name fix (53 slew repeaters); three rounds end at -0.87 ps on one steering endpoint; whole sign-off FAIL on slack only; make checks pass except flat timing (-0.9 ps SS on the same endpoint)
+slc_top_route_8b,slc_top,eco,f674791,-5.2,,5.0,0,,,,fourth ECO round resumed on the database of slc_top_route_8: one pin swap read +10.9 ps on the estimate and -5.17 ps after routing; not signed off

@@ -4,43 +4,43 @@ Bakewell-SLC is the slice-steering and tag-lookup block of a 4 MB system-level c
 
 ![slc_top after routing and its ECO, run slc_top_route_7](runs/pictures/slc_top_route_7.png)
 
-The picture is the routed top after its post-route ECO (run `slc_top_route_7`; run `slc_top_route_7b` reran only the ECO and looks the same at this scale): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` is in `runs/pictures/slc_slice_route_7.png`.
+The picture is the routed top after its post-route ECO (run `slc_top_route_7`; run `slc_top_route_8` routed identically before its ECO; no picture was taken of run 8): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to run `slc_slice_route_8`) is in `runs/pictures/slc_slice_route_7.png`.
 
 ## Status
 
-Both levels end their whole sign-off runs with **SIGNOFF PASS**: the slice in run `slc_slice_route_7` (27 checks passed) and the top in run `slc_top_route_7b` (29 checks passed, the slice's level among them). The design is still not ready for hand-off, because one of the project's own checks fails: flat timing across both levels misses setup by 27.7 ps at SS on one port path of the top (from the core reset synchronizer to `req3_ready`), which sign-off of the top alone, with the slices as views, passes. `make signoff` therefore ends in failure. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit a939220 with an empty HOME (17 steps passed, none failed, 17 minutes). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+`make signoff` has now run from an empty build folder (runs `slc_slice_route_8` and `slc_top_route_8`, 259 minutes): every stage of both levels ran once, from synthesis to GDS, then each level's whole sign-off run and the scripts of `make checks`. The checkout moved from commit 2a06208 to c37d314 while the slice was being built; those commits change only the top's ECO and documents (`runs/slc_top_route_8.rst`). The slice ends **SIGNOFF PASS** (27 checks) and came out identical to run `slc_slice_route_7` (the same MD5 sums of netlist, LEF and Liberty). The top ends SIGNOFF FAIL on one check, slack: one endpoint between two clients' steering units misses setup by 0.87 ps at SS after the ECO's three rounds, and flat timing fails on the same endpoint (-0.9 ps); every other check of the top and every other script of `make checks` passes. The port-path miss of flat timing in run `slc_top_route_7b` is closed: the top's ECO now aims the trunk at the slices' registers as flat timing reads them (`runs/slc_top_eco_trial_8.rst`). The block is therefore not ready for hand-off. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit a939220 with an empty HOME (17 steps passed, none failed, 17 minutes). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-The slice's figures come from `make -j2 signoff NUM_CORES=8` on commit 8958b11, resumed in the clone that built runs `slc_slice_route_6` and `slc_top_route_6` from an empty build folder. Synthesis to routing of the slice had unchanged inputs and kept their databases, and the top was built again from synthesis on the new slice views (run `slc_top_route_7`, commit 8958b11). The slice's whole sign-off was run a second time on commit 26c2c5e, once the bench injected tag faults and a stale pending row had gone. Run `slc_top_route_7b` reran the top's ECO and final stages on commit 1f61ab5, in a second clone holding copies of those databases, followed by the top's whole sign-off and the scripts of `make checks`, run one by one once the top's report was in. No run of this state has started from an empty build folder. Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`), with the run records `runs/slc_slice_route_7.rst` and `runs/slc_top_route_7.rst`.
+Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`), with the run records `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload`, 26c2c5e |
 | Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency`, 26c2c5e |
 | Lookups per cycle, uniform random (no bar) | | 3.971 (seed 1) | bench `+test=random`, 26c2c5e |
-| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.4 ps | `slc_slice_route_7`, 8958b11 |
-| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +8.1 ps (FF) | `slc_slice_route_7`, 8958b11 |
-| Slew and capacitance, `slc_slice` | within Liberty and SDC | pass | `slc_slice_route_7`, 8958b11 |
-| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_7`, 8958b11 |
-| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_7`, 8958b11 |
-| Slice insertion at SS; skew; port skew (no bar) | | 381.7 ps; 82.3 ps; 44.5 ps | `slc_slice_route_7`, 8958b11 |
-| DRC and LVS, `slc_slice` | clean | clean in the deck's 77 windows; no V1 marker in a full-chip run of the deck's V1 rules; LVS passes | `slc_slice_route_7`, 8958b11 |
-| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +10.8 ps | `slc_top_route_7b`, 1f61ab5 |
-| Hold, `slc_top`, functional mode | at least 0 | +5.3 ps (FF), +12.9 ps (TT), +27.3 ps (SS) | `slc_top_route_7b`, 1f61ab5 |
-| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 307.7 ps | `slc_top_route_7b`, 1f61ab5 |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.1 ps | `slc_top_route_7b`, 1f61ab5 |
-| Shift mode, `slc_top`: setup and hold | at least 0 | +106.0 ps (SS), +5.3 ps (FF) | `slc_top_route_7b`, 1f61ab5 |
-| Flat timing across both levels | setup and hold at least 0 | setup -27.7 ps (SS), hold +1.2 ps (FF); capture minus launch clock across slice edges -223.4 to +143.5 ps (SS) | `make checks`, `slc_top_route_7b` with `slc_slice_route_7` |
-| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_7b`, 1f61ab5 |
-| DRC and LVS, `slc_top` | clean | clean in the deck's 384 windows; LVS passes | `slc_top_route_7b`, 1f61ab5 |
-| Die of `slc_top` | | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_7b`, 1f61ab5 |
+| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.4 ps | `slc_slice_route_8`, 2a06208 |
+| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +8.1 ps (FF) | `slc_slice_route_8`, 2a06208 |
+| Slew and capacitance, `slc_slice` | within Liberty and SDC | pass | `slc_slice_route_8`, 2a06208 |
+| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_8`, 2a06208 |
+| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_8`, 2a06208 |
+| Slice insertion at SS; skew; port skew (no bar) | | 381.7 ps; 82.3 ps; 44.5 ps | `slc_slice_route_7`, 8958b11 (run 8 identical) |
+| DRC and LVS, `slc_slice` | clean | clean in the deck's 77 windows; LVS passes; no V1 marker in a full-chip run of the deck's V1 rules (run `slc_slice_route_7`, identical layout) | `slc_slice_route_8`, 2a06208 |
+| Setup at SS, `slc_top`, sign-off | WNS at least 0 | **-0.87 ps**, 1 of 10,004 endpoints | `slc_top_route_8`, c37d314 |
+| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.5 ps (TT), +27.0 ps (SS) | `slc_top_route_8`, c37d314 |
+| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 307.9 ps | `slc_top_route_8`, c37d314 |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.9 ps | `slc_top_route_8`, c37d314 |
+| Shift mode, `slc_top`: setup and hold | at least 0 | +106.0 ps (SS), +5.0 ps (FF) | `slc_top_route_8`, c37d314 |
+| Flat timing across both levels | setup and hold at least 0 | **setup -0.9 ps** (SS, the same endpoint), hold +5.0 ps (FF); capture minus launch clock across slice edges -184.7 to +100.5 ps (SS) | `make checks`, `slc_top_route_8` with `slc_slice_route_8` |
+| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_8`, c37d314 |
+| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_8`, c37d314 |
+| Die of `slc_top` | | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_8`, c37d314 |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
-| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_7`, 8958b11 |
+| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_8`, 2a06208 |
 | Slice utilization and aspect | about 52%, 1.6:1 | 51%, 1.59:1 (die 238.248 x 150.12 um) | `slc_slice_place_2`, 066117d |
-| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_7b`, 1f61ab5 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at each level | sign-off runs of `slc_slice_route_7` (26c2c5e) and `slc_top_route_7b` |
+| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_8`, c37d314 |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at each level | sign-off runs of `slc_slice_route_8` and `slc_top_route_8` |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% (top); 100%, 100% (slice) | the same sign-off runs |
 
-Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views of run `slc_slice_route_7`, written one corner a session.
+Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views of run `slc_slice_route_8`, written one corner a session.
 
 ## Layout of the repository
 
@@ -84,12 +84,12 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. `make signoff` rebuilds both levels to GDS, runs each level's whole sign-off and then `make checks`. The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), which removed the last V1.S.3 markers, and both levels' whole sign-off runs end SIGNOFF PASS. The top's ECO gives repeaters to nets whose loads lie on both sides of the driver, which removed its last two slew misses. The check scripts of `make checks` pass except flat timing: the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes. The check scripts of `make checks` pass except flat timing: the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
 
 Open, each with its reason in `signoff/pending`:
 
-- Flat timing across both levels misses setup by 27.7 ps at SS on the path from the core reset synchronizer to `req3_ready` (run `slc_top_route_7b`; in run `slc_top_route_7` also hold by 0.3 ps at FF from `req0_id[5]`). In the flat netlist the SDC's anchor at the mean clock arrival is a register inside slice 2, whose clock branch leaves the top's registers' branch at the root, so the port path carries the derate of both, and the top's registers stand later on the tree than that register. Sign-off of the top alone passes the path. The top's trunk levelling aims at the latest slice clock pin plus 380 ps and does not see where flat timing puts the mean (`runs/slc_top_route_7.rst`). Until this commit the flat timing target passed whatever its slacks; it now fails on a negative one.
-- No run of this state has started from an empty build folder: the slice's stages before its ECO and the whole first top come from the clone that built run 6, and run `slc_top_route_7b` reran the top's ECO in a second clone.
+- Setup of the top: in run `slc_top_route_8` one endpoint (`g_client[1].u_steer.request_valid` to `g_client[2].u_steer.request_data[13]`) misses by 0.87 ps at SS after the ECO's three rounds, so the top's sign-off fails on slack and flat timing on the same endpoint (-0.9 ps). A fourth round resumed on that database mended it with one pin swap on the estimate and read -5.17 ps once the nets were routed again (run `slc_top_route_8b`). The ECO stage now runs rounds until setup and hold are met, up to five, the fourth and later with 20 ps of setup margin and no pin swap; that flow has not yet run from an empty build folder.
+- The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_7_congestion.png`).
