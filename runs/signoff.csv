@@ -21,7 +21,7 @@ slc_top,bench_latency_cycles,9
 slc_top,bench_lookups_per_cycle,4
 slc_top,bench_mixed_lookups_per_cycle,4
 slc_top,bench_random_lookups_per_cycle,3.971
-slc_top,cell_area_um2,4144.57
+slc_top,cell_area_um2,4144.8
 slc_top,core_area_um2,190259
 slc_top,die_area_um2,191133
 slc_top,excepted_endpoints,1766
@@ -30,7 +30,7 @@ slc_top,hold_slack_ns,0.00503
 slc_top,max_delays_ns,1.25
 slc_top,period_ns,1.25
 slc_top,power_mw,295.376
-slc_top,setup_slack_ns,-0.000867
+slc_top,setup_slack_ns,0.021884
 slc_top,synth_cells,22629
 slc_top,timed_endpoints,25630
-slc_top,wire_length_um,659583
+slc_top,wire_length_um,659580

@@ -87,3 +87,52 @@ routed again::
 
 That database was not signed off. From the fourth round on, the repair now
 keeps 20 ps of setup and swaps no pins (commit 2006504); run ``slc_top_route_8c`` below is that round on the database of the third.
+
+Fourth ECO round with margin (run slc_top_route_8c)
+---------------------------------------------------
+
+The fourth round ran again on the database of the third (copied back from
+run 8), with commit 2006504: setup repair with 20 ps of margin and no pin
+swap. It read +21.2 ps on the estimate and, after four cells were placed and
+ten nets routed again::
+
+   top_eco: round 4: met setup 21.88 hold 5.03
+
+This is the round that the ECO stage of commit 2006504 runs after a third
+round that left a negative slack, on the same input, but it was started by
+hand with ``SLC_ECO_ROUNDS=4`` rather than by the stage's own loop. The
+final stage followed (``make slc_top-final``), then the top's whole
+sign-off run at ten jobs (33 minutes)::
+
+   SIGNOFF PASS slc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+   ======================================  ======================  ======================
+   Sign-off of the top                     Run 8                   Run 8c
+   ======================================  ======================  ======================
+   verdict                                 FAIL (slack)            PASS
+   setup at SS (ps)                        -0.87                   +21.9
+   port path to req3_ready at SS (ps)      +14.0                   +38.5
+   hold at FF / TT / SS (ps)               +5.0 / +12.5 / +27.0    +5.0 / +12.5 / +27.0
+   shift-mode setup at SS (ps)             +106.0                  +106.0
+   slew at SS: pins over; worst (ps)       0; 307.9                0; 307.9
+   clock-pin slew at TT (ps)               48.9                    48.9
+   static IR drop, VDD / VSS               0.79% / 0.90%           0.79% / 0.90%
+   cell area (um2)                         4,144.6                 4,144.8
+   ======================================  ======================  ======================
+
+The scripts of ``make checks`` that read the top ran one by one on this
+database, with the slice of run 8: the floorplan check of the placed top
+(44 passed; the placed database is run 8's), the SLVT share (0.0%), the
+scan shift through all eleven chains, the IR split (0.813% and 0.897%,
+1.710% together) and flat timing, which passed at both corners::
+
+   flat_timing slow: setup worst slack 9.5 ps, total negative slack 0.0 ps
+   flat_timing slow: hold worst slack 27.0 ps, total negative slack 0.0 ps
+   flat_timing slow: PASS
+   flat_timing fast: setup worst slack 313.8 ps, total negative slack 0.0 ps
+   flat_timing fast: hold worst slack 5.0 ps, total negative slack 0.0 ps
+   flat_timing fast: PASS
+
+The worst flat setup path is inside slice 2 (+9.5 ps, the slice's own
++9.4 ps). The slice's scripts (its floorplan check, SLVT share, clock tree
+and the four-state simulation) are run 8's, on the same slice.

@@ -8,9 +8,9 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_7`; r
 
 ## Status
 
-`make signoff` has now run from an empty build folder (runs `slc_slice_route_8` and `slc_top_route_8`, 259 minutes): every stage of both levels ran once, from synthesis to GDS, then each level's whole sign-off run and the scripts of `make checks`. The checkout moved from commit 2a06208 to c37d314 while the slice was being built; those commits change only the top's ECO and documents (`runs/slc_top_route_8.rst`). The slice ends **SIGNOFF PASS** (27 checks) and came out identical to run `slc_slice_route_7` (the same MD5 sums of netlist, LEF and Liberty). The top ends SIGNOFF FAIL on one check, slack: one endpoint between two clients' steering units misses setup by 0.87 ps at SS after the ECO's three rounds, and flat timing fails on the same endpoint (-0.9 ps); every other check of the top and every other script of `make checks` passes. The port-path miss of flat timing in run `slc_top_route_7b` is closed: the top's ECO now aims the trunk at the slices' registers as flat timing reads them (`runs/slc_top_eco_trial_8.rst`). The block is therefore not ready for hand-off. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit a939220 with an empty HOME (17 steps passed, none failed, 17 minutes). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+Both levels end their whole sign-off runs with **SIGNOFF PASS**, and every script of `make checks` passes, flat timing across both levels among them. `make signoff` ran from an empty build folder (runs `slc_slice_route_8` and `slc_top_route_8`, 259 minutes): every stage of both levels ran once, from synthesis to GDS. The checkout moved from commit 2a06208 to c37d314 while the slice was being built; those commits change only the top's ECO and documents. The slice ended SIGNOFF PASS (27 checks) and came out identical to run `slc_slice_route_7` (the same MD5 sums of netlist, LEF and Liberty). The top's ECO left one endpoint 0.87 ps short of setup after its three rounds, so that run's top failed sign-off on slack and flat timing on the same endpoint. The ECO stage now goes on while a round leaves a negative slack, the fourth round with 20 ps of setup margin and no pin swap (commit 2006504); that fourth round, started by hand on the third round's database in a copy of the build folder (run `slc_top_route_8c`), met +21.9 ps, and the top's whole sign-off ended SIGNOFF PASS (29 checks, the slice's level among them), with flat timing passing at both corners (`runs/slc_top_route_8.rst`). The port-path miss of flat timing in run `slc_top_route_7b` is closed: the top's ECO now aims the trunk at the slices' registers as flat timing reads them (`runs/slc_top_eco_trial_8.rst`). `make signoff` on commit 2006504 has not itself run from an empty build folder. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit e3ebd5a with an empty HOME (17 steps passed, none failed, 20 minutes beside a sign-off run); the commits after it change only the README, run records and the pending list. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`), with the run records `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
+Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`; the slice from run `slc_slice_route_8`, the top from run `slc_top_route_8c`), with the run records `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -24,20 +24,20 @@ Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `s
 | Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_8`, 2a06208 |
 | Slice insertion at SS; skew; port skew (no bar) | | 381.7 ps; 82.3 ps; 44.5 ps | `slc_slice_route_7`, 8958b11 (run 8 identical) |
 | DRC and LVS, `slc_slice` | clean | clean in the deck's 77 windows; LVS passes; no V1 marker in a full-chip run of the deck's V1 rules (run `slc_slice_route_7`, identical layout) | `slc_slice_route_8`, 2a06208 |
-| Setup at SS, `slc_top`, sign-off | WNS at least 0 | **-0.87 ps**, 1 of 10,004 endpoints | `slc_top_route_8`, c37d314 |
-| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.5 ps (TT), +27.0 ps (SS) | `slc_top_route_8`, c37d314 |
-| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 307.9 ps | `slc_top_route_8`, c37d314 |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.9 ps | `slc_top_route_8`, c37d314 |
-| Shift mode, `slc_top`: setup and hold | at least 0 | +106.0 ps (SS), +5.0 ps (FF) | `slc_top_route_8`, c37d314 |
-| Flat timing across both levels | setup and hold at least 0 | **setup -0.9 ps** (SS, the same endpoint), hold +5.0 ps (FF); capture minus launch clock across slice edges -184.7 to +100.5 ps (SS) | `make checks`, `slc_top_route_8` with `slc_slice_route_8` |
-| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_8`, c37d314 |
-| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_8`, c37d314 |
-| Die of `slc_top` | | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_8`, c37d314 |
+| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +21.9 ps (run `slc_top_route_8`: -0.87 ps on one endpoint before the fourth ECO round) | `slc_top_route_8c`, 2006504 |
+| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.5 ps (TT), +27.0 ps (SS) | `slc_top_route_8c`, 2006504 |
+| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 307.9 ps | `slc_top_route_8c`, 2006504 |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.9 ps | `slc_top_route_8c`, 2006504 |
+| Shift mode, `slc_top`: setup and hold | at least 0 | +106.0 ps (SS), +5.0 ps (FF) | `slc_top_route_8c`, 2006504 |
+| Flat timing across both levels | setup and hold at least 0 | setup +9.5 ps (SS, inside slice 2), hold +5.0 ps (FF); capture minus launch clock across slice edges -184.7 to +100.5 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_8c` with `slc_slice_route_8` |
+| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_8c`, 2006504 |
+| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_8c`, 2006504 |
+| Die of `slc_top` | | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_8c`, 2006504 |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
 | SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_8`, 2a06208 |
 | Slice utilization and aspect | about 52%, 1.6:1 | 51%, 1.59:1 (die 238.248 x 150.12 um) | `slc_slice_place_2`, 066117d |
 | Channels between slices | at most 12 um | 11.928 um | `slc_top_route_8`, c37d314 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at each level | sign-off runs of `slc_slice_route_8` and `slc_top_route_8` |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at each level | sign-off runs of `slc_slice_route_8` and `slc_top_route_8c` |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% (top); 100%, 100% (slice) | the same sign-off runs |
 
 Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views of run `slc_slice_route_8`, written one corner a session.
@@ -84,11 +84,11 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes. The check scripts of `make checks` pass except flat timing: the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_8c`). The check scripts of `make checks` pass: flat timing on run `slc_top_route_8c` with the slice of run 8, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
 
 Open, each with its reason in `signoff/pending`:
 
-- Setup of the top: in run `slc_top_route_8` one endpoint (`g_client[1].u_steer.request_valid` to `g_client[2].u_steer.request_data[13]`) misses by 0.87 ps at SS after the ECO's three rounds, so the top's sign-off fails on slack and flat timing on the same endpoint (-0.9 ps). A fourth round resumed on that database mended it with one pin swap on the estimate and read -5.17 ps once the nets were routed again (run `slc_top_route_8b`). The ECO stage now runs rounds until setup and hold are met, up to five, the fourth and later with 20 ps of setup margin and no pin swap; that flow has not yet run from an empty build folder.
+- `make signoff` on the final flow (commit 2006504) has not run from an empty build folder as one command. Run `slc_top_route_8` ran it on commit c37d314, whose ECO stopped after three rounds at -0.87 ps on one endpoint; the fourth round of the present ECO stage was then started by hand on that database (run `slc_top_route_8c`), on the same input the stage's own loop would give it. A fourth round with a pin swap instead read -5.17 ps (run `slc_top_route_8b`).
 - The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
