@@ -2,9 +2,9 @@
 
 Bakewell-SLC is the slice-steering and tag-lookup block of a 4 MB system-level cache, in ASAP7 at 800 MHz. Four clients each offer one 64-bit request a cycle. The block queues and hashes each request, maps its virtual slice to one of four physical slices, and steers it through a crossbar to one of eight set-bank pipes, which read sixteen ways of tags and the PLRU state from SRAM macros, pick hit, fill and victim, and answer on their own result links. A walker moves virtual slices between physical slices so that a slice can be powered down, and a register ring on its own 100 MHz clock programs the block. The top level `slc_top` holds four copies of the hardened slice `slc_slice` and 44 SRAM macros in all.
 
-![slc_top after routing and its ECO, run slc_top_route_7](runs/pictures/slc_top_route_7.png)
+![slc_top after routing and its ECO, run slc_top_route_8c](runs/pictures/slc_top_route_8c.png)
 
-The picture is the routed top after its post-route ECO (run `slc_top_route_7`; run `slc_top_route_8` routed identically before its ECO; no picture was taken of run 8): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to run `slc_slice_route_8`) is in `runs/pictures/slc_slice_route_7.png`.
+The picture is the routed top after its post-route ECO (run `slc_top_route_8c`; its congestion map is `runs/pictures/slc_top_route_8c_congestion.png` and an excerpt of its worst paths `runs/slc_top_route_8c_timing.txt`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to run `slc_slice_route_8`) is in `runs/pictures/slc_slice_route_7.png`.
 
 ## Status
 
