@@ -92,7 +92,7 @@ Open, each with its reason in `signoff/pending`:
 - The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
-- The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_7_congestion.png`).
+- The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_8c_congestion.png`).
 - The specification does not say whether the spare bit 31 of a tag entry is covered by parity (the reference model checks 32 bits, the bench's scoreboard 31), nor whether a hit that changes nothing rewrites the entry with fresh parity. The bench's parity tests avoid both cases.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - The top routes without the router's 30 nm V1 spacing, because its M1-to-M2 rail via arrays have 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations (`runs/slc_top_route_6.rst`). The deck finds no V1 marker of the top's own.
