@@ -68,3 +68,4 @@ slc_slice_route_8,slc_slice,final,2a06208,9.4,0.0,8.1,0,0,6569.9,44403,make -j2 
 slc_top_route_8,slc_top,final,c37d314,-0.9,-0.9,5.0,0,0,4144.6,34150,the same make from an empty build folder; routing identical to slc_top_route_7; ECO with the slices' mean as trunk goal and the repeater name fix (53 slew repeaters); three rounds end at -0.87 ps on one steering endpoint; whole sign-off FAIL on slack only; make checks pass except flat timing (-0.9 ps SS on the same endpoint)
 slc_top_route_8b,slc_top,eco,f674791,-5.2,,5.0,0,,,,fourth ECO round resumed on the database of slc_top_route_8: one pin swap read +10.9 ps on the estimate and -5.17 ps after routing; not signed off
 slc_top_route_8c,slc_top,final,2006504,21.9,0.0,5.0,0,0,4144.8,34150,fourth ECO round (20 ps setup margin and no pin swap) resumed on the third-round database of slc_top_route_8: met +21.88/+5.03 after routing; whole sign-off SIGNOFF PASS (29 checks); flat timing passes (+9.5 ps setup SS inside slice 2, +5.0 ps hold FF)
+slc_top_route_9,slc_top,final,9fd4285,21.9,0.0,5.0,0,0,4144.8,34150,make -j2 signoff NUM_CORES=8 on commit 9fd4285 in a copy of run 8's build folder: only the top's ECO stage reran (rounds 1 to 3 as run 8, round 4 met +21.88/+5.03), final netlist identical to slc_top_route_8c; both levels SIGNOFF PASS; every script of make checks passes; the command ended with status 0

@@ -136,3 +136,29 @@ scan shift through all eleven chains, the IR split (0.813% and 0.897%,
 The worst flat setup path is inside slice 2 (+9.5 ps, the slice's own
 +9.4 ps). The slice's scripts (its floorplan check, SLVT share, clock tree
 and the four-state simulation) are run 8's, on the same slice.
+
+make signoff on commit 9fd4285 (run slc_top_route_9)
+----------------------------------------------------
+
+``make -j2 signoff NUM_CORES=8`` on commit 9fd4285 then ran in a copy of
+run 8's build folder. Every slice stage and the top's stages up to routing
+had unchanged inputs and kept run 8's databases; the top's ECO stage ran
+again, since its script had changed, and its loop went::
+
+   top_eco: round 1: unmet setup -13.05 hold -26.97
+   top_eco: round 2: unmet setup -4.91 hold 2.44
+   top_eco: round 3: unmet setup -0.87 hold 5.03
+   top_eco: round 4: met setup 21.88 hold 5.03
+
+Its final netlist has the same MD5 sum as run ``slc_top_route_8c``'s. Both
+levels' whole sign-off runs ended::
+
+   SIGNOFF PASS slc_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+   SIGNOFF PASS slc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+with the same figures as runs ``slc_slice_route_8`` and ``slc_top_route_8c``
+(``scripts/signoff_figures.py`` wrote identical tables), and every script of
+``make checks`` passed: both floorplan checks, both SLVT shares, the IR
+split, the slice's clock tree, the four-state simulation, the scan shift
+through every chain, and flat timing (+9.5 ps setup at SS, +5.0 ps hold at
+FF). The command took 116 minutes and ended with status 0.

@@ -8,7 +8,7 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_8c`; 
 
 ## Status
 
-Both levels end their whole sign-off runs with **SIGNOFF PASS**, and every script of `make checks` passes, flat timing across both levels among them. `make signoff` ran from an empty build folder (runs `slc_slice_route_8` and `slc_top_route_8`, 259 minutes): every stage of both levels ran once, from synthesis to GDS. The checkout moved from commit 2a06208 to c37d314 while the slice was being built; those commits change only the top's ECO and documents. The slice ended SIGNOFF PASS (27 checks) and came out identical to run `slc_slice_route_7` (the same MD5 sums of netlist, LEF and Liberty). The top's ECO left one endpoint 0.87 ps short of setup after its three rounds, so that run's top failed sign-off on slack and flat timing on the same endpoint. The ECO stage now goes on while a round leaves a negative slack, the fourth round with 20 ps of setup margin and no pin swap (commit 2006504); that fourth round, started by hand on the third round's database in a copy of the build folder (run `slc_top_route_8c`), met +21.9 ps, and the top's whole sign-off ended SIGNOFF PASS (29 checks, the slice's level among them), with flat timing passing at both corners (`runs/slc_top_route_8.rst`). The port-path miss of flat timing in run `slc_top_route_7b` is closed: the top's ECO now aims the trunk at the slices' registers as flat timing reads them (`runs/slc_top_eco_trial_8.rst`). `make signoff` on commit 2006504 has not itself run from an empty build folder. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit e3ebd5a with an empty HOME (17 steps passed, none failed, 20 minutes beside a sign-off run); the commits after it change only the README, run records and the pending list. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+Both levels end their whole sign-off runs with **SIGNOFF PASS**, and every script of `make checks` passes, flat timing across both levels among them. `make signoff` ran from an empty build folder (runs `slc_slice_route_8` and `slc_top_route_8`, 259 minutes): every stage of both levels ran once, from synthesis to GDS. The checkout moved from commit 2a06208 to c37d314 while the slice was being built; those commits change only the top's ECO and documents. The slice ended SIGNOFF PASS (27 checks) and came out identical to run `slc_slice_route_7` (the same MD5 sums of netlist, LEF and Liberty). The top's ECO left one endpoint 0.87 ps short of setup after its three rounds, so that run's top failed sign-off on slack and flat timing on the same endpoint. The ECO stage now goes on while a round leaves a negative slack, the fourth round with 20 ps of setup margin and no pin swap (commit 2006504); that fourth round, started by hand on the third round's database in a copy of the build folder (run `slc_top_route_8c`), met +21.9 ps, and the top's whole sign-off ended SIGNOFF PASS (29 checks, the slice's level among them), with flat timing passing at both corners (`runs/slc_top_route_8.rst`). The port-path miss of flat timing in run `slc_top_route_7b` is closed: the top's ECO now aims the trunk at the slices' registers as flat timing reads them (`runs/slc_top_eco_trial_8.rst`). `make signoff` on commit 9fd4285 then ran in a copy of run 8's build folder (run `slc_top_route_9`, 116 minutes): only the top's ECO stage had changed inputs, its own loop ran the same four rounds to the same final netlist as run `slc_top_route_8c`, both levels ended SIGNOFF PASS again, every script of `make checks` passed, and the command ended with status 0. So every database of this state comes from `make signoff`, started from an empty build folder (run 8) and resumed on the final flow (run 9). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit e3ebd5a with an empty HOME (17 steps passed, none failed, 20 minutes beside a sign-off run); the commits after it change only the README, run records and the pending list. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
 Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`; the slice from run `slc_slice_route_8`, the top from run `slc_top_route_8c`), with the run records `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
 
@@ -88,7 +88,7 @@ Closed at this commit: the specification, interface and integration documents, t
 
 Open, each with its reason in `signoff/pending`:
 
-- `make signoff` on the final flow (commit 2006504) has not run from an empty build folder as one command. Run `slc_top_route_8` ran it on commit c37d314, whose ECO stopped after three rounds at -0.87 ps on one endpoint; the fourth round of the present ECO stage was then started by hand on that database (run `slc_top_route_8c`), on the same input the stage's own loop would give it. A fourth round with a pin swap instead read -5.17 ps (run `slc_top_route_8b`).
+- The last `make signoff` (run `slc_top_route_9`) resumed from run 8's databases rather than from an empty build folder; the stages it kept had the same inputs as in run 8. A fourth ECO round with a pin swap read -5.17 ps (run `slc_top_route_8b`), which is why later rounds swap no pins.
 - The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
