@@ -86,7 +86,7 @@ Build results go to `build/`, which is not committed.
 
 Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_8c`). The check scripts of `make checks` pass: flat timing on run `slc_top_route_8c` with the slice of run 8, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
 
-Open, each with its reason in `signoff/pending`:
+Open (the routability and parity items are also rows of `signoff/pending`):
 
 - The last `make signoff` (run `slc_top_route_9`) resumed from run 8's databases rather than from an empty build folder; the stages it kept had the same inputs as in run 8. A fourth ECO round with a pin swap read -5.17 ps (run `slc_top_route_8b`), which is why later rounds swap no pins.
 - The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
