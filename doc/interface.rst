@@ -316,14 +316,14 @@ Each set holds ``WAYS`` entries of 32 bits. They are not visible at the ports, b
      - Partition that allocated the line
    * - [30]
      - parity
-     - ``^entry[29:0]``, so that the entry has even parity
+     - ``^entry[29:0]``, so that the whole entry, spare bit included, has even parity
    * - [31]
      - spare
      - 0
 
 An invalid entry is all zero. For example a write of sectors 01 by partition 2 to the address above leaves the entry 0x2591A2B3.
 
-A *usable* entry is one that is valid and not a clean entry with a parity error. An entry whose parity fails and whose dirty bits are 00 is treated as invalid everywhere (match, victim choice, flush). A dirty entry whose parity fails is used as it reads, because dropping it would lose data.
+An entry fails parity when ``^entry[31:0]`` is 1, so a flipped spare bit is a parity error like any other. A *usable* entry is one that is valid and not a clean entry with a parity error. An entry whose parity fails and whose dirty bits are 00 is treated as invalid everywhere (match, victim choice, flush). A dirty entry whose parity fails is used as it reads, because dropping it would lose data.
 
 Tree PLRU
 ---------
@@ -381,6 +381,8 @@ A way *matches* when its entry is usable and its tag equals ``addr[32:9]``. If m
      - no match
      - hit = 0, fetch = 00, way = 0, fill = 0, victim fields 0
      - None
+
+A pipe writes an entry only when the table above changes one of its fields: an allocation, new valid or dirty sectors, or an invalidation. The entry is then written whole, with the fields the table gives, spare 0 and fresh parity. A lookup that changes no field writes nothing. A dirty entry with a parity fault that such a lookup matches therefore keeps its fault, and every later lookup of that set reports it again until a change or a flush writes the entry. The other entries in the written macro word are written back as they were read, faults included.
 
 In every lookup result ``kind`` = 0, ``client``, ``id``, ``op`` and ``addr`` come from the request, and ``set`` is the hashed set. ``parity_error`` = 1 when any of the ``WAYS`` entries of the set, as read by this lookup, fails parity. Each result with ``parity_error`` = 1 adds one to PARITY_COUNT.
 

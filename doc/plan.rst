@@ -244,7 +244,7 @@ After reset each pipe writes zero to word s of all its tag macros and clears PLR
 Parity
 ------
 
-Every entry carries even parity. A clean entry that fails is treated as invalid, so it is matched by nothing and is the first victim in its set. A dirty one is used as it reads, because dropping it would lose data. Either way the result carries ``parity_error`` and the top counts it. Parity faults cannot be injected through the ports. The testbench flips stored tag bits in its own model of the tag macro, and checks each result's ``parity_error``, the writebacks of a walk over faulty lines and ``PARITY_COUNT`` against the reference behaviour.
+Every entry carries even parity over all 32 bits, the spare bit included. A clean entry that fails is treated as invalid, so it is matched by nothing and is the first victim in its set. A dirty one is used as it reads, because dropping it would lose data. Either way the result carries ``parity_error`` and the top counts it. Parity is made fresh only when a lookup or flush changes the entry. A hit that changes nothing writes nothing, so we never rewrite a word just to repair it, and the fault is reported again by the next lookup of that set. Parity faults cannot be injected through the ports. The testbench flips stored tag bits in its own model of the tag macro, and checks each result's ``parity_error``, the writebacks of a walk over faulty lines and ``PARITY_COUNT`` against the reference behaviour.
 
 Crossbar and throughput
 =======================
@@ -704,11 +704,11 @@ Verification
    * - ``+test=ways``
      - Way mask changes during traffic, zero masks, partial sector fills, clean-invalidate and read without allocation. Ways made valid by flipped tag bits, never promoted by a fill, then show that initialization cleared every PLRU row
    * - ``+test=walk``
-     - Moves under saturating traffic, lookups at the walk pointer, writebacks held by ``resP_ready`` low while the pointer reaches their set, and a first walk over dirty and clean lines with parity errors
+     - Moves under saturating traffic, lookups at the walk pointer, writebacks held by ``resP_ready`` low while the pointer reaches their set, and a first walk over dirty and clean lines with faults in the parity bit and in the spare bit
    * - ``+test=power``
      - Power-down and power-up of each slice, with a result held at a port, and every rejected command
    * - ``+test=ring``
-     - Every register, locked masks, REMAP writes, read after write, STATUS after WALK_CMD, unused indices, and 56 lookups of lines with parity errors with ``PARITY_COUNT`` read back
+     - Every register, locked masks, REMAP writes, read after write, STATUS after WALK_CMD, unused indices, and 80 lookups of lines with parity or spare-bit faults, among them hits that change nothing and keep the fault, with ``PARITY_COUNT`` read back twice
    * - ``+test=resets``
      - Each reset alone and both together at the minimum length, from a random state, in mid-traffic, in each cycle of a ring write's handshake, with an access in the first cycle after release
    * - ``+test=review``

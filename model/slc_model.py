@@ -376,7 +376,8 @@ class Pipe:
             valid = line["valid"] | sectors
             dirty = line["dirty"] | (sectors if command == WRITE else 0)
             result["fill"] = int(result["fetch"] != 0)
-            self.write_entry(local_set, match, encode_entry(tag, valid, dirty, line["part"]))
+            if (valid, dirty) != (line["valid"], line["dirty"]):
+                self.write_entry(local_set, match, encode_entry(tag, valid, dirty, line["part"]))
             self.set_plru(local_set, plru_promote(self.plru(local_set), match, self.ways))
             return result
 

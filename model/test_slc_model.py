@@ -445,6 +445,21 @@ def test_parity_error_on_dirty_line_is_kept():
     assert block.read(m.REG_PARITY_COUNT) == 1
 
 
+def test_hit_that_changes_nothing_keeps_the_fault():
+    block = m.Block()
+    addr = line_addr(3, 0, 10)
+    block.lookup(write(addr, sectors=1))
+    block.pipes[0].corrupt(5, 0, 31)
+    for count in (1, 2):
+        _, result = block.lookup(write(addr, sectors=1))
+        m.check_result(result, {"hit": 1, "way": 0, "parity_error": 1})
+        assert block.read(m.REG_PARITY_COUNT) == count
+    _, result = block.lookup(read(addr))
+    m.check_result(result, {"hit": 0, "fetch": 2, "fill": 1, "parity_error": 1})
+    _, result = block.lookup(read(addr))
+    m.check_result(result, {"hit": 1, "parity_error": 0})
+
+
 # Walker
 
 def test_walk_pointer_routing():

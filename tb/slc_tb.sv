@@ -1089,15 +1089,15 @@ module slc_tb;
       model.hypothesis[slice][set][0].entries[group + k] ^= flips[k];
   endtask
 
-  // Flip the parity bit of the entry in one way
-  task automatic break_parity(int slice, logic [SET_BITS-1:0] set, int way);
+  // Flip one bit of the entry in one way, the parity bit unless told
+  task automatic break_parity(int slice, logic [SET_BITS-1:0] set, int way, int position = 30);
     logic [3:0][ENTRY_BITS-1:0] flips;
     if (way < 0) begin
       model.fail($sformatf("testbench: no line to break in slice %0d set %0d", slice, set));
       return;
     end
     flips = '0;
-    flips[way % 4] = ENTRY_BITS'(1) << 30;
+    flips[way % 4] = ENTRY_BITS'(1) << position;
     flip_tag_bits(slice, set, way, flips);
   endtask
 

@@ -166,10 +166,14 @@ package slc_tb_pkg;
       return entry;
     endfunction
 
+    function bit parity_fails(logic [ENTRY_BITS-1:0] entry);
+      return ^entry;
+    endfunction
+
     function bit usable(logic [ENTRY_BITS-1:0] entry);
       if (entry[25:24] == 2'b00)
         return 0;
-      return !((^entry[30:0]) && entry[27:26] == 2'b00);
+      return !(parity_fails(entry) && entry[27:26] == 2'b00);
     endfunction
 
     // Tree PLRU, heap order: bit n-1 is node n, 0 points at the lower ways
@@ -215,6 +219,8 @@ package slc_tb_pkg;
       logic [1:0] command;
       logic [TAG_BITS-1:0] tag;
       logic [ENTRY_BITS-1:0] line;
+      logic [1:0] valid;
+      logic [1:0] dirty;
       int match;
       int victim;
 
@@ -231,7 +237,7 @@ package slc_tb_pkg;
       // Compare
       match = -1;
       for (int w = 0; w < WAYS; w++) begin
-        if (^state.entries[w][30:0])
+        if (parity_fails(state.entries[w]))
           result.parity_error = 1'b1;
         if (match < 0 && usable(state.entries[w]) && state.entries[w][23:0] == tag)
           match = w;
@@ -266,8 +272,13 @@ package slc_tb_pkg;
         default: begin
           if (match >= 0) begin
             result.fill = result.fetch != 2'b00;
-            state.entries[match] = make_entry(tag, line[25:24] | sectors,
-                                              line[27:26] | (command == OP_WRITE ? sectors : 2'b00), line[29:28]);
+            valid = line[25:24] | sectors;
+            dirty = line[27:26] | (command == OP_WRITE ? sectors : 2'b00);
+
+            // A hit that adds no sector leaves the stored word alone, so a
+            // parity fault in a dirty entry outlives it.
+            if (valid != line[25:24] || dirty != line[27:26])
+              state.entries[match] = make_entry(tag, valid, dirty, line[29:28]);
             state.plru = plru_promote(state.plru, match);
           end else if (mask != '0) begin
             victim = -1;
@@ -310,7 +321,7 @@ package slc_tb_pkg;
       result.victim_valid = 1'b1;
       result.victim_dirty = line[27:26];
       result.victim_addr = result.addr;
-      result.parity_error = ^line[30:0];
+      result.parity_error = parity_fails(line);
       return 1;
     endfunction
 

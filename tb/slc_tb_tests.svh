@@ -642,9 +642,9 @@
     walk_command(CMD_MOVE, 1, 1, REJECT_DESTINATION);
     walk_command(CMD_POWER_UP, 2, 0, REJECT_SLICE_STATE);
 
-    // Parity errors that the walk meets
-    parity_lines(1, 42);
-    parity_lines(1, 43);
+    // Parity errors that the walk meets, in the parity bit and the spare bit
+    parity_lines(1, 42, 30);
+    parity_lines(1, 43, 31);
     walk_parity = parity_writebacks;
 
     // Lines of virtual slice 1, clean and dirty
@@ -758,10 +758,10 @@
   endtask
 
   // Dirty lines of one virtual slice in ways 0 to 7 of an empty set and a
-  // clean one in way 8, then parity errors in ways 3, 7 and 8. A flush writes
-  // back ways 3 and 7 with parity_error set and the other dirty ways without,
-  // and leaves way 8, which is not usable, as it is.
-  task automatic parity_lines(int vslice, logic [SET_BITS-1:0] set);
+  // clean one in way 8, then bit position of ways 3, 7 and 8 flipped. A
+  // flush writes back ways 3 and 7 with parity_error set and the other dirty
+  // ways without, and leaves way 8, which is not usable, as it is.
+  task automatic parity_lines(int vslice, logic [SET_BITS-1:0] set, int position);
     int slice;
     slice = model.remap[vslice];
     for (int w = 0; w < 8; w++)
@@ -771,9 +771,9 @@
     for (int w = 0; w <= 8; w++)
       if (!model.usable(model.hypothesis[slice][set][0].entries[w]))
         model.fail($sformatf("testbench: way %0d of slice %0d set %0d holds no line", w, slice, set));
-    break_parity(slice, set, 3);
-    break_parity(slice, set, 7);
-    break_parity(slice, set, 8);
+    break_parity(slice, set, 3, position);
+    break_parity(slice, set, 7, position);
+    break_parity(slice, set, 8, position);
   endtask
 
   // Counterexamples of the walk model: virtual slice 1 moves from slice 1 to
@@ -1234,9 +1234,11 @@
   endtask
 
   // Tag parity errors and PARITY_COUNT. In one set of every pipe a dirty line
-  // and a clean line get parity errors. The dirty one is still used, the
-  // clean one is not, and reads without allocation leave both in place, so
-  // every lookup of the set reports the error. The counter passes 32.
+  // and a clean line get a flipped parity bit (even pipes) or spare bit (odd
+  // pipes). The dirty one is still used, the clean one is not, and reads
+  // without allocation leave both in place. A read then refills the clean
+  // line's way. Hits on the dirty line that add no sector leave its fault in
+  // place, and only a change to the entry clears it. The counter passes 64.
   task automatic parity_count_case();
     logic [ADDR_BITS-1:0] dirty_line [PIPES];
     logic [ADDR_BITS-1:0] clean_line [PIPES];
@@ -1252,37 +1254,53 @@
       dirty_line[pipe] = model.make_addr(vslice, set, fresh_upper());
       clean_line[pipe] = model.make_addr(vslice, set, fresh_upper());
       other_line[pipe] = model.make_addr(vslice, set, fresh_upper());
-      send(pipe % CLIENTS, dirty_line[pipe], OP_WRITE);
+      send(pipe % CLIENTS, dirty_line[pipe], OP_WRITE, 0, 2'b01);
       send(pipe % CLIENTS, clean_line[pipe], OP_READ);
       send(pipe % CLIENTS, other_line[pipe], OP_READ);
     end
     settle();
 
-    // Parity bits flipped
+    // Parity or spare bits flipped
     counted = parity_results;
     for (int pipe = 0; pipe < PIPES; pipe++) begin
       slice = pipe / 2;
       set = model.hash_set(dirty_line[pipe]);
-      break_parity(slice, set, way_of(slice, dirty_line[pipe]));
-      break_parity(slice, set, way_of(slice, clean_line[pipe]));
+      break_parity(slice, set, way_of(slice, dirty_line[pipe]), 30 + pipe % 2);
+      break_parity(slice, set, way_of(slice, clean_line[pipe]), 30 + pipe % 2);
     end
 
-    // Lookups of the set: hit, miss, hit, then the dirty line leaves
+    // Lookups of the set: hit, miss, hit
     for (int round = 0; round < 2; round++)
       for (int pipe = 0; pipe < PIPES; pipe++) begin
-        send(pipe % CLIENTS, dirty_line[pipe], OP_READ_NO_ALLOC);
+        send(pipe % CLIENTS, dirty_line[pipe], OP_READ_NO_ALLOC, 0, 2'b01);
         send(pipe % CLIENTS, clean_line[pipe], OP_READ_NO_ALLOC);
         send(pipe % CLIENTS, other_line[pipe], OP_READ_NO_ALLOC);
       end
-    for (int pipe = 0; pipe < PIPES; pipe++)
-      send(pipe % CLIENTS, dirty_line[pipe], OP_CLEAN_INVALIDATE);
+
+    // Clean line refilled, then hits that change nothing
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      send(pipe % CLIENTS, clean_line[pipe], OP_READ);
+      send(pipe % CLIENTS, dirty_line[pipe], OP_WRITE, 0, 2'b01);
+      send(pipe % CLIENTS, dirty_line[pipe], OP_READ, 0, 2'b01);
+    end
     settle();
-    if (parity_results - counted != 7 * PIPES)
-      model.fail($sformatf("%0d results with parity errors, expected %0d", parity_results - counted, 7 * PIPES));
+    if (parity_results - counted != 9 * PIPES)
+      model.fail($sformatf("%0d results with parity errors, expected %0d", parity_results - counted, 9 * PIPES));
 
     // A write to the counter is ignored, and the read after it sees every result
     ring_write(REG_PARITY_COUNT, 32'h0);
-    expect_register(REG_PARITY_COUNT, 32'(parity_results), "PARITY_COUNT after tag parity errors");
+    expect_register(REG_PARITY_COUNT, 32'(parity_results), "PARITY_COUNT after hits that change nothing");
+
+    // Dirty line invalidated (even pipes) or its sector 1 written (odd pipes), then the set reads clean
+    for (int pipe = 0; pipe < PIPES; pipe++) begin
+      send(pipe % CLIENTS, dirty_line[pipe], pipe % 2 ? OP_WRITE : OP_CLEAN_INVALIDATE);
+      send(pipe % CLIENTS, dirty_line[pipe], OP_READ);
+    end
+    settle();
+    if (parity_results - counted != 10 * PIPES)
+      model.fail($sformatf("%0d results with parity errors, expected %0d", parity_results - counted, 10 * PIPES));
+    ring_write(REG_PARITY_COUNT, 32'h0);
+    expect_register(REG_PARITY_COUNT, 32'(parity_results), "PARITY_COUNT after the faulty entries were rewritten");
   endtask
 
   // Each reset alone and together in mid-traffic, and resets across a ring write

@@ -84,15 +84,14 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_8c`). The check scripts of `make checks` pass: flat timing on run `slc_top_route_8c` with the slice of run 8, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_8c`). The check scripts of `make checks` pass: flat timing on run `slc_top_route_8c` with the slice of run 8, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
 
-Open (the routability and parity items are also rows of `signoff/pending`):
+Open (the routability item is also a row of `signoff/pending`):
 
 - The last `make signoff` (run `slc_top_route_9`) resumed from run 8's databases rather than from an empty build folder; the stages it kept had the same inputs as in run 8. A fourth ECO round with a pin swap read -5.17 ps (run `slc_top_route_8b`), which is why later rounds swap no pins.
 - The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_8c_congestion.png`).
-- The specification does not say whether the spare bit 31 of a tag entry is covered by parity (the reference model checks 32 bits, the bench's scoreboard 31), nor whether a hit that changes nothing rewrites the entry with fresh parity. The bench's parity tests avoid both cases.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - The top routes without the router's 30 nm V1 spacing, because its M1-to-M2 rail via arrays have 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations (`runs/slc_top_route_6.rst`). The deck finds no V1 marker of the top's own.
