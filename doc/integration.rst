@@ -146,7 +146,7 @@ Late change
 The no-promote change adds one ring-programmed bit per cache partition (planned):
 
 * CTRL[11:8] becomes ``no_promote[3:0]``, read and write. The bits reset to 0 and cross to the core with the rest of CTRL.
-* Each slice gets one new 4-bit input, ``cfg_no_promote``, from the top, in a reserved pin slot on its west edge.
+* Each slice gets one new 4-bit input, ``cfg_no_promote``, from the top, on free M4 positions among the configuration pins of its west edge.
 * When ``no_promote[p]`` is 1, a lookup of partition p that matches a line leaves the PLRU state unchanged, and a line it allocates is not promoted (the PLRU state of the set is left as it was). Everything else, including the victim choice, is unchanged.
 * With every bit at 0 each port behaves cycle for cycle as in the frozen revision. No top-level port is added or changed.
 * The change adds or moves at most 300 cells per slice and 40 at the top. Its new flops join existing clock leaves and scan chains, so chain lengths grow by a few flops.

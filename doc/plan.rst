@@ -525,7 +525,7 @@ No top signal pin uses M7, so the reserved M7 tracks stay empty. Top signal rout
 Late change
 -----------
 
-The no-promote change is prepared for in the frozen design. Its four bits will go into CTRL[11:8], which already crosses to the core, so the top needs no new crossing. Each slice keeps a few dozen spare gates beside its PLRU update logic and a reserved pin slot on its west edge for the new input ``cfg_no_promote``. *Bakewell-SLC integration notes* describe what the change does at the ports.
+The no-promote change is prepared for in the frozen design. Its four bits will go into CTRL[11:8], which already crosses to the core, so the top needs no new crossing. The change will be placed and routed incrementally on the routed databases rather than made in metal alone, so the slices carry no spare gates, which would serve no function in the frozen revision. Its new cells go on free sites beside the PLRU update logic, which the slice's 52% utilization leaves, and the new input ``cfg_no_promote`` takes four free M4 positions among the configuration pins on the west edge. That edge holds 653 pins over 112.6 um at a 0.096 um pitch, so about 500 positions are still free (the slice's LEF of run ``slc_slice_route_10``). *Bakewell-SLC integration notes* describe what the change does at the ports.
 
 Power plan
 ==========
