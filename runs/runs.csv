@@ -69,3 +69,5 @@ slc_top_route_8,slc_top,final,c37d314,-0.9,-0.9,5.0,0,0,4144.6,34150,the same ma
 slc_top_route_8b,slc_top,eco,f674791,-5.2,,5.0,0,,,,fourth ECO round resumed on the database of slc_top_route_8: one pin swap read +10.9 ps on the estimate and -5.17 ps after routing; not signed off
 slc_top_route_8c,slc_top,final,2006504,21.9,0.0,5.0,0,0,4144.8,34150,fourth ECO round (20 ps setup margin and no pin swap) resumed on the third-round database of slc_top_route_8: met +21.88/+5.03 after routing; whole sign-off SIGNOFF PASS (29 checks); flat timing passes (+9.5 ps setup SS inside slice 2, +5.0 ps hold FF)
 slc_top_route_9,slc_top,final,9fd4285,21.9,0.0,5.0,0,0,4144.8,34150,make -j2 signoff NUM_CORES=8 on commit 9fd4285 in a copy of run 8's build folder: only the top's ECO stage reran (rounds 1 to 3 as run 8, round 4 met +21.88/+5.03), final netlist identical to slc_top_route_8c; both levels SIGNOFF PASS; every script of make checks passes; the command ended with status 0
+slc_slice_route_10,slc_slice,final,99b340d,9.4,0.0,8.1,0,0,6569.9,44403,make -j2 signoff NUM_CORES=8 from an empty build folder in one command; global route wrote a database with another SHA-1 than run 8 (same repair lines); final netlist DEF LEF and Liberty identical to slc_slice_route_8 (MD5); SIGNOFF PASS (27 checks)
+slc_top_route_10,slc_top,final,99b340d,21.9,0.0,5.0,0,0,4144.8,34150,the same make (287 min; checkout at 64d7fef for the sign-off runs: bench and documents only); databases up to routing identical to slc_top_route_8; ECO loop ran four rounds to the database of slc_top_route_9 (MD5); SIGNOFF PASS (29 checks); every script of make checks passes; status 0

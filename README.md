@@ -2,45 +2,45 @@
 
 Bakewell-SLC is the slice-steering and tag-lookup block of a 4 MB system-level cache, in ASAP7 at 800 MHz. Four clients each offer one 64-bit request a cycle. The block queues and hashes each request, maps its virtual slice to one of four physical slices, and steers it through a crossbar to one of eight set-bank pipes, which read sixteen ways of tags and the PLRU state from SRAM macros, pick hit, fill and victim, and answer on their own result links. A walker moves virtual slices between physical slices so that a slice can be powered down, and a register ring on its own 100 MHz clock programs the block. The top level `slc_top` holds four copies of the hardened slice `slc_slice` and 44 SRAM macros in all.
 
-![slc_top after routing and its ECO, run slc_top_route_8c](runs/pictures/slc_top_route_8c.png)
+![slc_top after routing and its ECO, run slc_top_route_8c, identical to run slc_top_route_10](runs/pictures/slc_top_route_8c.png)
 
-The picture is the routed top after its post-route ECO (run `slc_top_route_8c`; its congestion map is `runs/pictures/slc_top_route_8c_congestion.png` and an excerpt of its worst paths `runs/slc_top_route_8c_timing.txt`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to run `slc_slice_route_8`) is in `runs/pictures/slc_slice_route_7.png`.
+The picture is the routed top after its post-route ECO (run `slc_top_route_8c`, whose DEF has the same MD5 sum as run `slc_top_route_10`'s; its congestion map is `runs/pictures/slc_top_route_8c_congestion.png` and an excerpt of its worst paths `runs/slc_top_route_8c_timing.txt`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to runs `slc_slice_route_8` and `slc_slice_route_10`) is in `runs/pictures/slc_slice_route_7.png`.
 
 ## Status
 
-Both levels end their whole sign-off runs with **SIGNOFF PASS**, and every script of `make checks` passes, flat timing across both levels among them. `make signoff` ran from an empty build folder (runs `slc_slice_route_8` and `slc_top_route_8`, 259 minutes): every stage of both levels ran once, from synthesis to GDS. The checkout moved from commit 2a06208 to c37d314 while the slice was being built; those commits change only the top's ECO and documents. The slice ended SIGNOFF PASS (27 checks) and came out identical to run `slc_slice_route_7` (the same MD5 sums of netlist, LEF and Liberty). The top's ECO left one endpoint 0.87 ps short of setup after its three rounds, so that run's top failed sign-off on slack and flat timing on the same endpoint. The ECO stage now goes on while a round leaves a negative slack, the fourth round with 20 ps of setup margin and no pin swap (commit 2006504); that fourth round, started by hand on the third round's database in a copy of the build folder (run `slc_top_route_8c`), met +21.9 ps, and the top's whole sign-off ended SIGNOFF PASS (29 checks, the slice's level among them), with flat timing passing at both corners (`runs/slc_top_route_8.rst`). The port-path miss of flat timing in run `slc_top_route_7b` is closed: the top's ECO now aims the trunk at the slices' registers as flat timing reads them (`runs/slc_top_eco_trial_8.rst`). `make signoff` on commit 9fd4285 then ran in a copy of run 8's build folder (run `slc_top_route_9`, 116 minutes): only the top's ECO stage had changed inputs, its own loop ran the same four rounds to the same final netlist as run `slc_top_route_8c`, both levels ended SIGNOFF PASS again, every script of `make checks` passed, and the command ended with status 0. So every database of this state comes from `make signoff`, started from an empty build folder (run 8) and resumed on the final flow (run 9). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit e3ebd5a with an empty HOME (17 steps passed, none failed, 20 minutes beside a sign-off run); the commits after it change only the README, run records and the pending list. The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+Both levels are signed off. `make -j2 signoff NUM_CORES=8` ran from an empty build folder in one command on commit 99b340d (runs `slc_slice_route_10` and `slc_top_route_10`, 287 minutes, status 0, `runs/slc_top_route_10.rst`). Every stage of both levels ran once, from synthesis to GDS, both whole sign-off runs ended **SIGNOFF PASS** (27 checks for the slice, 29 for the top), and every script of `make checks` passed, flat timing across both levels among them. The checkout moved to commit 64d7fef while the slice was being routed; that commit changes the testbench, the reference model, documents and the pending list, none of which is an input of a flow stage, so the sign-off runs used its testbench. The results repeat the earlier runs exactly: the slice's netlist, DEF, LEF and Liberty views have the same MD5 sums as run `slc_slice_route_8`'s, and the top's final netlist and DEF the same as run `slc_top_route_8c`'s, the fourth ECO round that first met setup on the database of run `slc_top_route_8` (`runs/slc_top_route_8.rst`). The ECO stage now runs that round by its own loop, with 20 ps of setup margin and no pin swap, because a fourth round with a pin swap read -5.17 ps (run `slc_top_route_8b`). The commits after 64d7fef change only documents and run records. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed on commit 64d7fef with an empty HOME (17 steps passed, none failed, 23 minutes beside the sign-off run). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py`; the slice from run `slc_slice_route_8`, the top from run `slc_top_route_8c`), with the run records `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
+Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py` from the reports of run 10, byte for byte the same as from runs `slc_slice_route_8` and `slc_top_route_8c`), with the run records `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload`, 26c2c5e |
-| Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency`, 26c2c5e |
-| Lookups per cycle, uniform random (no bar) | | 3.971 (seed 1) | bench `+test=random`, 26c2c5e |
-| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.4 ps | `slc_slice_route_8`, 2a06208 |
-| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +8.1 ps (FF) | `slc_slice_route_8`, 2a06208 |
-| Slew and capacitance, `slc_slice` | within Liberty and SDC | pass | `slc_slice_route_8`, 2a06208 |
-| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_8`, 2a06208 |
-| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_8`, 2a06208 |
-| Slice insertion at SS; skew; port skew (no bar) | | 381.7 ps; 82.3 ps; 44.5 ps | `slc_slice_route_7`, 8958b11 (run 8 identical) |
-| DRC and LVS, `slc_slice` | clean | clean in the deck's 77 windows; LVS passes; no V1 marker in a full-chip run of the deck's V1 rules (run `slc_slice_route_7`, identical layout) | `slc_slice_route_8`, 2a06208 |
-| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +21.9 ps (run `slc_top_route_8`: -0.87 ps on one endpoint before the fourth ECO round) | `slc_top_route_8c`, 2006504 |
-| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.5 ps (TT), +27.0 ps (SS) | `slc_top_route_8c`, 2006504 |
-| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 307.9 ps | `slc_top_route_8c`, 2006504 |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.9 ps | `slc_top_route_8c`, 2006504 |
-| Shift mode, `slc_top`: setup and hold | at least 0 | +106.0 ps (SS), +5.0 ps (FF) | `slc_top_route_8c`, 2006504 |
-| Flat timing across both levels | setup and hold at least 0 | setup +9.5 ps (SS, inside slice 2), hold +5.0 ps (FF); capture minus launch clock across slice edges -184.7 to +100.5 ps (SS) | `make slc_top-flat-timing`, `slc_top_route_8c` with `slc_slice_route_8` |
-| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_8c`, 2006504 |
-| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_8c`, 2006504 |
-| Die of `slc_top` | | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_8c`, 2006504 |
+| Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload` in the sign-off of `slc_top_route_10`, 64d7fef |
+| Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency` in the sign-off of `slc_top_route_10`, 64d7fef |
+| Lookups per cycle, uniform random (no bar) | | 3.971 (seed 1) | bench `+test=random` in the sign-off of `slc_top_route_10`, 64d7fef |
+| Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.4 ps | `slc_slice_route_10`, 99b340d |
+| Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +8.1 ps (FF) | `slc_slice_route_10`, 99b340d |
+| Slew and capacitance, `slc_slice` | within Liberty and SDC | pass | `slc_slice_route_10`, 99b340d |
+| Static IR drop inside `slc_slice` | at most 1% (half of 2%) | 0.81% | `slc_slice_route_10`, 99b340d |
+| Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_10`, 99b340d |
+| Slice insertion at SS; skew; port skew (no bar) | | 381.7 ps; 82.3 ps; 44.5 ps | `slc_slice_route_7`, 8958b11 (runs 8 and 10 identical) |
+| DRC and LVS, `slc_slice` | clean | clean in the deck's 77 windows; LVS passes; no V1 marker in a full-chip run of the deck's V1 rules (run `slc_slice_route_7`, identical layout) | `slc_slice_route_10`, 99b340d |
+| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +21.9 ps after four ECO rounds (-0.87 ps on one endpoint after three, run `slc_top_route_8`) | `slc_top_route_10`, 99b340d |
+| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.5 ps (TT), +27.0 ps (SS) | `slc_top_route_10`, 99b340d |
+| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 307.9 ps | `slc_top_route_10`, 99b340d |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.9 ps | `slc_top_route_10`, 99b340d |
+| Shift mode, `slc_top`: setup and hold | at least 0 | +106.0 ps (SS), +5.0 ps (FF) | `slc_top_route_10`, 99b340d |
+| Flat timing across both levels | setup and hold at least 0 | setup +9.5 ps (SS, inside slice 2), hold +5.0 ps (FF); capture minus launch clock across slice edges -184.7 to +100.5 ps (SS) | `make slc_top-flat-timing` in run `slc_top_route_10`, 99b340d |
+| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_route_10`, 99b340d |
+| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_10`, 99b340d |
+| Die of `slc_top` | | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_10`, 99b340d |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
-| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_8`, 2a06208 |
+| SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_10`, 99b340d |
 | Slice utilization and aspect | about 52%, 1.6:1 | 51%, 1.59:1 (die 238.248 x 150.12 um) | `slc_slice_place_2`, 066117d |
-| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_8`, c37d314 |
-| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at each level | sign-off runs of `slc_slice_route_8` and `slc_top_route_8c` |
+| Channels between slices | at most 12 um | 11.928 um | `slc_top_route_10`, 99b340d |
+| Mutants caught | 26 of 30, 14 of 20 | 30 of 30 and 20 of 20 at each level | sign-off runs of `slc_slice_route_10` and `slc_top_route_10`, testbench of 64d7fef |
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% (top); 100%, 100% (slice) | the same sign-off runs |
 
-Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views of run `slc_slice_route_8`, written one corner a session.
+Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views of run `slc_slice_route_10`, written one corner a session.
 
 ## Layout of the repository
 
@@ -84,14 +84,14 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. `make signoff` has rebuilt both levels from an empty build folder to GDS, run each level's whole sign-off and then `make checks` (run 8). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_8c`). The check scripts of `make checks` pass: flat timing on run `slc_top_route_8c` with the slice of run 8, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
+Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_10`). The check scripts of `make checks` pass in run 10: flat timing, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
 
 Open (the routability item is also a row of `signoff/pending`):
 
-- The last `make signoff` (run `slc_top_route_9`) resumed from run 8's databases rather than from an empty build folder; the stages it kept had the same inputs as in run 8. A fourth ECO round with a pin swap read -5.17 ps (run `slc_top_route_8b`), which is why later rounds swap no pins.
-- The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss; it stays as it is until the slice is built again.
+- The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss, and in runs 8 and 10 no net with brackets in its name was over the target in either ECO round, so the skip did not act; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
 - Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_8c_congestion.png`).
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
+- The late no-promote change is not built yet. The plan first kept spare gates and a reserved pin slot in each slice for it, and neither was built; the change is now planned as an incremental placement and routing on free sites and free pin positions of the slice's west edge (`doc/plan.rst`, Late change).
 - The top routes without the router's 30 nm V1 spacing, because its M1-to-M2 rail via arrays have 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations (`runs/slc_top_route_6.rst`). The deck finds no V1 marker of the top's own.
