@@ -121,13 +121,13 @@ The plan was reviewed against the requirements in independent passes that had no
    * - RV3-2
      - With the top's registers on their own delayed trunk, a path between levels shares only the root. With 320 to 425 ps of unshared latency at SS, 5% early and late derates cost 32 to 43 ps, so slice 3's ``p*_credit`` into the top's credit counter misses by 2 ps in flat timing with both levels at their budgets.
      - serious
-     - Closed by flow margins rather than by the clock plan. The proposed fix, feeding the top registers next to each slice from that slice's spine ahead of its gate and taking the derate on the unshared part out of the split, was not done. Flat timing of the routed top (run ``slc_top_route_3e``) showed the registers at both ends of paths across a slice edge 303 ps apart at worst at SS, most of it at clock gates inside the slice; after the top's ECO (run ``slc_top_route_4``) the spread is -194.7 to +94.7 ps at SS and every path across a slice edge meets hold (+0.6 ps at FF). On the rebuilt slice, whose register arrivals spread 85.5 ps at SS, run ``slc_top_route_5`` reads -240.8 to +153.9 ps at SS and -133.7 to +90.0 ps at FF after its three-round ECO, and paths across slice edges miss hold by up to 7.3 ps at FF in flat timing, while sign-off through the slice views meets them (+4.5 ps). The gap lies in the views: their arcs carry the slice's own 5% late derate, which the top derates again, and their hold checks read about 10 ps short of flat timing. The top's flow SDC now times the slices' arcs 10% early and their clock pins with 10 ps more hold uncertainty, and one more ECO round with it on run ``slc_top_route_5`` read -1.6 ps at FF in flat timing (``runs/slc_top_eco_trial_6.rst``). On run ``slc_top_route_6``, built with it from a clean checkout, flat timing meets hold (+5.0 ps at FF) and setup (+8.7 ps at SS) across the slice edges, with capture minus launch clock from -191.8 to +107.8 ps at SS, so the finding was closed for that run. On runs ``slc_top_route_7`` and ``slc_top_route_7b``, built the same way on the slice of run ``slc_slice_route_7``, the paths across slice edges meet hold in flat timing (+1.2 ps at FF in run 7b), but the same unshared latency costs a port path of the top 27.7 ps of setup at SS. In the flat netlist the register at the block's mean clock arrival, where the port delays stand, lies inside a slice, so the path from the core reset synchronizer to ``req3_ready`` carries the derate of two branches that share only the root. Read midway between early and late, the top's registers also stood 55 ps after the slices' registers there, because the trunk was levelled to the latest slice pin plus the slice's own 380 ps, which counts its port's driving cell. The top's ECO now levels the trunk to the four pins' mean plus 341.4 ps (``runs/slc_top_eco_trial_8.rst``), and flat timing of run ``slc_top_route_8c`` on the slice of run ``slc_slice_route_8`` meets setup (+9.5 ps at SS, inside a slice) and hold (+5.0 ps at FF), so the finding is closed for that run. The unshared clock paths themselves remain as the plan has them.
+     - Closed by flow margins rather than by the clock plan. The proposed fix, feeding the top registers next to each slice from that slice's spine ahead of its gate and taking the derate on the unshared part out of the split, was not done. Flat timing of the routed top (run ``slc_top_route_3e``) showed the registers at both ends of paths across a slice edge 303 ps apart at worst at SS, most of it at clock gates inside the slice; after the top's ECO (run ``slc_top_route_4``) the spread is -194.7 to +94.7 ps at SS and every path across a slice edge meets hold (+0.6 ps at FF). On the rebuilt slice, whose register arrivals spread 85.5 ps at SS, run ``slc_top_route_5`` reads -240.8 to +153.9 ps at SS and -133.7 to +90.0 ps at FF after its three-round ECO, and paths across slice edges miss hold by up to 7.3 ps at FF in flat timing, while sign-off through the slice views meets them (+4.5 ps). The gap lies in the views: their arcs carry the slice's own 5% late derate, which the top derates again, and their hold checks read about 10 ps short of flat timing. The top's flow SDC now times the slices' arcs 10% early and their clock pins with 10 ps more hold uncertainty, and one more ECO round with it on run ``slc_top_route_5`` read -1.6 ps at FF in flat timing (``runs/slc_top_eco_trial_6.rst``). On run ``slc_top_route_6``, built with it from a clean checkout, flat timing meets hold (+5.0 ps at FF) and setup (+8.7 ps at SS) across the slice edges, with capture minus launch clock from -191.8 to +107.8 ps at SS, so the finding was closed for that run. On runs ``slc_top_route_7`` and ``slc_top_route_7b``, built the same way on the slice of run ``slc_slice_route_7``, the paths across slice edges meet hold in flat timing (+1.2 ps at FF in run 7b), but the same unshared latency costs a port path of the top 27.7 ps of setup at SS. In the flat netlist the register at the block's mean clock arrival, where the port delays stand, lies inside a slice, so the path from the core reset synchronizer to ``req3_ready`` carries the derate of two branches that share only the root. Read midway between early and late, the top's registers also stood 55 ps after the slices' registers there, because the trunk was levelled to the latest slice pin plus the slice's own 380 ps, which counts its port's driving cell. The top's ECO now levels the trunk to the four pins' mean plus 341.4 ps (``runs/slc_top_eco_trial_8.rst``), and flat timing of run ``slc_top_route_8c`` on the slice of run ``slc_slice_route_8`` meets setup (+9.5 ps at SS, inside a slice) and hold (+5.0 ps at FF), so the finding is closed for that run and for run ``slc_top_route_10``, which repeats it from an empty build folder. The unshared clock paths themselves remain as the plan has them.
      - flat timing
    * - RV3-3
      - Lane registers beside the slice pins make lane to input FIFO the shortest path of the design, with no hold budget at the slice inputs. The top added 10,380 hold buffers (2.9 per flop, against 0.28 in the slice).
      - moderate
-     - Open: minimum input delays at the slice inputs, a trunk balanced at FF, and a breakdown of the hold buffers by endpoint. On the routed slice views the top adds 5,318 hold buffers after the tree at 20 ps of margin (run ``slc_top_route_3h``), against 10,380 on the stand-in, and 5,593 with the trunk aimed 60 ps early for the routed wires (run ``slc_top_route_4``), whose ECO added 367 more. Run ``slc_top_route_5`` added 5,284 after the tree and 124 in its three-round ECO. Traced to the endpoint each protects, the 5,460 hold buffers of the top after one more ECO round on run 5 (trial ``slc_top_eco_trial_6a``, ``scripts/hold_breakdown.tcl``) protect scan inputs of top registers (3,403), data inputs of top registers (1,848), slice inputs (669), other logic (171) and clock gates (3), a buffer that feeds endpoints of two kinds counting under both, so the scan chains' top segments, not the lanes, take most of them.
-     - runs ``slc_top_cts_2``, ``slc_top_route_3h``, ``slc_top_route_4``, ``slc_top_route_5``
+     - Open: minimum input delays at the slice inputs, a trunk balanced at FF, and a breakdown of the hold buffers by endpoint. On the routed slice views the top adds 5,318 hold buffers after the tree at 20 ps of margin (run ``slc_top_route_3h``), against 10,380 on the stand-in, and 5,593 with the trunk aimed 60 ps early for the routed wires (run ``slc_top_route_4``), whose ECO added 367 more. Run ``slc_top_route_5`` added 5,284 after the tree and 124 in its three-round ECO. Traced to the endpoint each protects, the 5,460 hold buffers of the top after one more ECO round on run 5 (trial ``slc_top_eco_trial_6a``, ``scripts/hold_breakdown.tcl``) protect scan inputs of top registers (3,403), data inputs of top registers (1,848), slice inputs (669), other logic (171) and clock gates (3), a buffer that feeds endpoints of two kinds counting under both, so the scan chains' top segments, not the lanes, take most of them. The final top of run ``slc_top_route_10``, with its trunk levelled to the slices' registers, holds 6,629: scan inputs of top registers 3,848, slice inputs 2,373, data inputs of top registers 1,866, other logic 315 and one clock gate.
+     - runs ``slc_top_cts_2``, ``slc_top_route_3h``, ``slc_top_route_4``, ``slc_top_route_5``, ``slc_top_route_10``
    * - RV3-4
      - The slice pitch of 162.096 um is 2,532.75 M6 pitches and 600.36 rows, so the M6 supply pins of slices 1 to 3 sit off the top's M6 tracks by 0.048, 0.032 and 0.016 um, and the channels are not row multiples.
      - moderate

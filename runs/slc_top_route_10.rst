@@ -96,6 +96,17 @@ at SS (spread 87.7 ps), 300.9 ps at TT and 241.5 ps at FF.
    wall time                             259 min (8), 116 min (9)      287 min
    ====================================  ============================  =========================
 
+The hold buffers of the final top, traced afterwards to the endpoints they
+protect (``scripts/hold_breakdown.tcl`` on ``final.odb``, a buffer that feeds
+two kinds of endpoint counting under both)::
+
+   hold buffers: 6629
+     slice input                  2373
+     top register scan input      3848
+     logic                         315
+     top register data            1866
+     clock gate                      1
+
 Not checked in this run: the layout pictures were not drawn again, since
 the top's DEF is identical to run 8c's (``runs/pictures/slc_top_route_8c.png``
 stands for both), and the global-route database of the slice was not

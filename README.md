@@ -90,7 +90,7 @@ Open (the routability item is also a row of `signoff/pending`):
 
 - The slice's ECO (`flow/scripts/eco.tcl`) hands the repeater step the timer's net names, so it passes over a slow net whose name has brackets, as the top's did until commit c37d314. The slice's sign-off runs have had no slew miss, and in runs 8 and 10 no net with brackets in its name was over the target in either ECO round, so the skip did not act; it stays as it is until the slice is built again.
 - Slow edges at the slices' input pins, which carry no slew limit in the views (up to 738 ps on configuration masks in run `slc_top_route_5`). Flat timing carries their effect on the slices' input paths. Repeaters on those nets made things worse in ECO trials, because their new wires went through the congested east half of the strip (`runs/slc_top_eco_trial_6.rst`).
-- Review finding RV3-3 (hold at the slice inputs) is open. Of the 5,460 hold buffers of the top in an ECO trial on run 5, 3,403 protect scan inputs of top registers, 1,848 their data inputs and 669 slice inputs (a buffer that feeds endpoints of two kinds counts under both). The tree stage of run `slc_top_route_7` put in 5,604. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
+- Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` holds 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_8c_congestion.png`).
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
 - The late no-promote change is not built yet. The plan first kept spare gates and a reserved pin slot in each slice for it, and neither was built; the change is now planned as an incremental placement and routing on free sites and free pin positions of the slice's west edge (`doc/plan.rst`, Late change).
