@@ -13,6 +13,7 @@ Conventions
 * A valid/ready link transfers in every cycle in which valid and ready are both high at the rising edge.
 * Bit ranges are ``[msb:lsb]``. ``^x`` is the XOR of all bits of ``x`` (its parity).
 * N is a client (0 to 3), P a result link or pipe (0 to 7). Pipe P is pipe P mod 2 of slice P / 2.
+* Revision A is the frozen design. Revision B is revision A with the late no-promote change, which adds CTRL.no_promote and the slice input ``cfg_no_promote``. Every rule holds for both revisions unless it names one.
 
 Ports of slc_top
 ================
@@ -343,6 +344,8 @@ The allowed ways of a request are ``WAY_MASK[part]``. The victim is the lowest-n
 Lookup outcome
 ==============
 
+The table holds for both revisions with every CTRL.no_promote bit at 0. In revision B, a lookup whose ``part`` has its CTRL.no_promote bit set makes every tag entry change that the table gives, but no PLRU change at all: neither the promote of a matching way nor that of the way it allocates. Its victim choice is unchanged and reads the PLRU state that other lookups left. For example, with every way of a set usable and no other traffic, a partition with its bit set allocates into the same way again and again.
+
 A way *matches* when its entry is usable and its tag equals ``addr[32:9]``. If more than one way matches (only possible after a parity fault), the lowest-numbered one is used. The matching way's entry is ``E``. Every rule is applied to the state left by every request that the pipe processed before it (see Ordering).
 
 .. list-table::
@@ -420,6 +423,8 @@ A testbench therefore checks each result against a model that applies that link'
      - Link P's results hold. Pipe P takes no new lookup while its result FIFO has no free slot. Clients whose next request needs pipe P stall once the pipe's input FIFO and credits are used up. Other pipes and clients carry on. A walk that needs pipe P waits.
    * - Way mask write during traffic
      - Each lookup uses one way mask, the old or the new. A lookup whose result transferred before the ring answered the write used the old mask. A lookup accepted after the ring has answered a later frame to a core register uses the new one. Any other lookup may use either.
+   * - CTRL.no_promote write during traffic (revision B)
+     - As for a way mask write: each lookup uses the old or the new bit of its partition. A lookup whose result transferred before the ring answered the write used the old bit, and a lookup accepted after the ring has answered a later frame to a core register uses the new one. Any other lookup may use either.
    * - Ring write to a locked mask (SET_MASK or SLICE_MASK while CTRL.enable = 1) or to REMAP
      - Answered with ``done`` set, and ignored. A later read returns the unchanged value.
    * - Ring frames while a reset is active
@@ -552,10 +557,10 @@ Index is ``addr[7:0]``. Unlisted bits read 0 and ignore writes. Reset values are
      - enable. Opens the client ports and locks the hash masks. Sticky: a write of 0 does not clear it, only a core reset does
    * - 0x00
      - CTRL
-     - RO
+     - RW
      - [11:8]
      - 0
-     - Reserved, read 0 (later the per-partition no-promote bits)
+     - no_promote, one bit per partition (revision B). While bit p is 1, lookups of partition p leave the PLRU state unchanged (see Lookup outcome). In revision A the field is reserved and reads 0
    * - 0x01
      - STATUS
      - RO
@@ -752,6 +757,11 @@ The slice holds pipes 0 and 1. In ``slc_top`` slice s is instance ``u_sliceS`` (
      - 2 x 22
      - clk
      - ``[22*k +: 22]`` is SLICE_MASK k
+   * - ``cfg_no_promote``
+     - in
+     - 4
+     - clk
+     - Revision B only. Bit p is CTRL.no_promote[p]
    * - ``laneL_pp_valid``
      - in
      - 1
@@ -831,4 +841,4 @@ Top to slice protocol
 * After reset the top holds 8 credits for each pipe and spends one per lane write. ``pp_credit`` returns them, one pulse per FIFO entry popped. The top never writes a lane without a credit, so the input FIFO never overflows.
 * A flush takes a result FIFO slot like a lookup and leaves either as its writeback result or as a marker that never reaches the port. ``pp_flush_ack`` pulses when that result transfers, or when the marker reaches the head of the FIFO.
 * Outputs are registered. ``res0_valid``, ``res1_valid``, ``pp_credit``, ``pp_flush_ack`` and ``pp_parity_error`` are their registers ANDed with ``rst_n``, so they are low while ``rst_n`` is low, from the moment it falls. While the slice clock is closed the outputs hold: those handshake outputs low, ``idle`` and ``init_done`` high.
-* ``cfg_set_mask`` and ``cfg_slice_mask`` change only while CTRL.enable = 0. ``cfg_way_mask`` may change in any cycle, and the slice registers it before use.
+* ``cfg_set_mask`` and ``cfg_slice_mask`` change only while CTRL.enable = 0. ``cfg_way_mask`` and, in revision B, ``cfg_no_promote`` may change in any cycle, and the slice registers them before use.
