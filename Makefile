@@ -160,6 +160,9 @@ slc_slice-early:
 # slc_top
 include flow/slc_top/top.mk
 
+# Revision B, the late no-promote change
+include flow/eco/eco.mk
+
 # Sign-off
 # Both levels from a clean checkout to GDS and the command's whole run, then
 # the targets that the command does not measure. The top is built on the

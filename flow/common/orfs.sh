@@ -135,6 +135,35 @@ case $stage in
       fi
     done
     ;;
+  revision_b)
+    # The no-promote change (flow/eco/LEVEL.tcl) on revision A's database
+    # before its final stage, from the build folder SLC_FROM
+    from=$SLC_FROM
+    cp "$from/eco.odb" "$results/5_route.odb"
+    cp "$from/eco.sdc" "$results/5_route.sdc"
+    cp "$from/route.guide" "$results/route.guide"
+    rm -f "$results"/5_4_eco* "$results"/6_*
+    orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/eco/$level.tcl" RUN_LOG_NAME_STEM="5_4_revision_b"
+    cp "$results/5_4_eco.odb" "$build/eco.odb"
+    cp "$results/5_4_eco.sdc" "$build/eco.sdc"
+    ;;
+  top_revision_b)
+    # The no-promote change (flow/eco/slc_top.tcl) on revision A's database
+    # before its final stage, from the build folder SLC_FROM, relinked to
+    # revision B's slice abstract (SLC_SLICE_VIEWS) first
+    from=$SLC_FROM
+    cp "$from/eco.odb" "$results/5_route.odb"
+    cp "$from/eco.sdc" "$results/5_route.sdc"
+    cp "$from/route.guide" "$results/route.guide"
+    rm -f "$results"/5_4_eco* "$results"/6_*
+    for step in def db; do
+      orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/eco/relink.tcl" \
+        RUN_LOG_NAME_STEM="5_4_relink_$step" SLC_RELINK_STEP=$step
+    done
+    orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/eco/$level.tcl" RUN_LOG_NAME_STEM="5_4_revision_b"
+    cp "$results/5_4_eco.odb" "$build/eco.odb"
+    cp "$results/5_4_eco.sdc" "$build/eco.sdc"
+    ;;
   final)
     # The slice's final stage starts from its ECO (SLC_FINAL_FROM=eco)
     from=${SLC_FINAL_FROM:-route}

@@ -1,0 +1,26 @@
+# Revision A's routed top, relinked to revision B's slice abstract
+# A database cannot give a master that it holds new pins, so the block goes
+# through DEF into a database read with the new abstract. SLC_RELINK_STEP=def
+# writes the DEF in a session of its own; SLC_RELINK_STEP=db reads it back.
+set def_file $::env(RESULTS_DIR)/5_revision_a.def
+if {$::env(SLC_RELINK_STEP) eq "def"} {
+  read_db $::env(RESULTS_DIR)/5_route.odb
+  set block [ord::get_db_block]
+  puts "relink: revision A has routing layers\
+    [[$block getMinRoutingLayer] getName] to [[$block getMaxRoutingLayer] getName]"
+  write_def $def_file
+  exit
+}
+
+read_lef $::env(TECH_LEF)
+foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $def_file
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+$block setMinRoutingLayer [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+$block setMaxRoutingLayer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+puts "relink: [llength [$block getInsts]] instances, [llength [$block getNets]] nets,\
+  slice abstract [[[ord::get_db] findMaster slc_slice] getMTermCount] pins"
+write_db $::env(RESULTS_DIR)/5_route.odb

@@ -1,0 +1,255 @@
+# Revision B of slc_slice: the no-promote change on the signed-off database
+#
+# The cells are written out by hand from the patched RTL (eco/no_promote_rtl.patch)
+# and proved against its synthesis by sign-off's equivalence check. Every cell
+# of revision A keeps its place; the new ones go on free sites beside the
+# cells they connect to, and only the nets that they touch are rerouted.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set block [ord::get_db_block]
+set db [ord::get_db]
+set tech [ord::get_db_tech]
+
+proc master {name} {
+  set master [[ord::get_db] findMaster $name]
+  if {$master eq "NULL"} {
+    error "eco: no cell $name"
+  }
+  return $master
+}
+
+proc inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "eco: [$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+set ::new_cells {}
+set ::touched [dict create]
+proc touch {net} {
+  dict set ::touched [$net getName] $net
+}
+proc add_cell {master_name name x y} {
+  set cell [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
+  $cell setLocation $x $y
+  $cell setPlacementStatus PLACED
+  lappend ::new_cells $cell
+  return $cell
+}
+proc connect {cell pin net} {
+  [$cell findITerm $pin] connect $net
+  touch $net
+}
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "eco: net $name exists"
+  }
+  $net setSigType SIGNAL
+  return $net
+}
+
+# Ports
+# cfg_no_promote takes the next four M4 positions above cfg_way_mask[63] on
+# the west edge, at the configuration pins' own pitch and shape.
+set last_pin [lindex [[$block findBTerm {cfg_way_mask[63]}] getBPins] 0]
+set last_box [lindex [$last_pin getBoxes] 0]
+set pin_layer [$last_box getTechLayer]
+set pin_pitch 96
+set port_nets {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set name "cfg_no_promote\[$bit\]"
+  set net [new_net $name]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setIoType INPUT
+  $bterm setSigType SIGNAL
+  set bpin [odb::dbBPin_create $bterm]
+  set offset [expr {($bit + 1) * $pin_pitch}]
+  odb::dbBox_create $bpin $pin_layer [$last_box xMin] [expr {[$last_box yMin] + $offset}] \
+    [$last_box xMax] [expr {[$last_box yMax] + $offset}]
+  $bpin setPlacementStatus [$last_pin getPlacementStatus]
+  lappend port_nets $net
+}
+
+# Constraints of the new ports, as those of cfg_way_mask[63]
+# The timer does not see ports made in this session, so the lines are copied
+# into the written SDC.
+set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
+set port_constraints {}
+foreach line [split [read $sdc_file] "\n"] {
+  if {[string first "\[get_ports {cfg_way_mask\[63\]}\]" $line] < 0} continue
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend port_constraints [string map [list {cfg_way_mask[63]} "cfg_no_promote\[$bit\]"] $line]
+  }
+}
+close $sdc_file
+if {[llength $port_constraints] == 0} {
+  error "eco: no constraint of cfg_way_mask\[63\] to copy"
+}
+
+# Configuration registers
+# Each bit takes the input path of cfg_way_mask[63] cell for cell (input
+# buffer and hold buffers, which meet its hold at the fast corner) and a flop
+# beside the way mask register nearest to its pin, on that register's clock
+# leaf, scan enable and chain: the new flop goes into the chain just ahead of
+# it.
+proc input_path {port_net} {
+  set cells {}
+  set net $port_net
+  while 1 {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      error "eco: [$net getName] does not lead to one register"
+    }
+    set cell [[lindex $loads 0] getInst]
+    set cell_master [[$cell getMaster] getName]
+    if {[string match SDFH* $cell_master]} {
+      return [list $cells $cell]
+    }
+    lappend cells $cell_master
+    set net [pin_net $cell Y]
+  }
+}
+lassign [input_path [[$block findBTerm {cfg_way_mask[63]}] getNet]] path_cells path_register
+puts "eco: input path of cfg_way_mask\[63\]: $path_cells to [$path_register getName]"
+
+set way_registers {}
+foreach cell [$block getInsts] {
+  if {[string match {way_mask\\\[*} [$cell getName]]} {
+    lappend way_registers $cell
+  }
+}
+set no_promote_qn {}
+set used {}
+for {set bit 0} {$bit < 4} {incr bit} {
+  set port_net [lindex $port_nets $bit]
+  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBoxes]
+  set pin_y [[lindex $pin_box 0] yMin]
+  set best ""
+  set best_distance 1e30
+  foreach cell $way_registers {
+    if {[lsearch -exact $used $cell] >= 0} continue
+    lassign [$cell getLocation] x y
+    set distance [expr {abs($x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $cell
+      set best_distance $distance
+    }
+  }
+  lappend used $best
+  lassign [$best getLocation] x y
+
+  set net $port_net
+  set step 0
+  foreach cell_master $path_cells {
+    set cell [add_cell $cell_master "eco_no_promote_in$bit\_$step" [expr {$x - 2000 * ([llength $path_cells] - $step)}] $y]
+    connect $cell A $net
+    set net [new_net "eco_no_promote_in$bit\_$step"]
+    connect $cell Y $net
+    incr step
+  }
+
+  set register [add_cell [[$best getMaster] getName] "no_promote\\\[$bit\\\]\$_DFF_P_" $x $y]
+  connect $register D $net
+  connect $register CLK [pin_net $best CLK]
+  connect $register SE [pin_net $best SE]
+  set chain_net [pin_net $best SI]
+  [$best findITerm SI] disconnect
+  connect $register SI $chain_net
+  set qn [new_net "eco_no_promote_n$bit"]
+  connect $register QN $qn
+  connect $best SI $qn
+  lappend no_promote_qn $qn
+  puts "eco: no_promote\[$bit\] beside [$best getName], clock [[pin_net $best CLK] getName]"
+}
+
+# Compare stage of each pipe
+# plru_write_valid's next state is ANDed with the inverse of no_promote at the
+# lookup's partition (compare_part, the stage T register). The inverse comes
+# from the new flops' QN, and a tree of AO22 cells picks the partition's bit.
+proc true_net {register} {
+  set qn [pin_net $register QN]
+  foreach iterm [$qn getITerms] {
+    set cell [$iterm getInst]
+    if {[string match INV* [[$cell getMaster] getName]] && [$iterm isInputSignal]} {
+      return [pin_net $cell Y]
+    }
+  }
+  return ""
+}
+foreach pipe {0 1} {
+  set valid [inst "u_pipe$pipe.u_compare.plru_write_valid\$_SDFF_PN0_"]
+  lassign [$valid getLocation] x y
+  foreach bit {0 1} {
+    set part [inst "u_pipe$pipe.u_read.compare_part\\\[$bit\\\]\$_DFF_P_"]
+    set part_n($bit) [pin_net $part QN]
+    set part_p($bit) [true_net $part]
+    if {$part_p($bit) eq ""} {
+      lassign [$part getLocation] px py
+      set inverter [add_cell INVx1_ASAP7_75t_R "eco_p$pipe\_part$bit" $px $py]
+      connect $inverter A $part_n($bit)
+      set part_p($bit) [new_net "eco_p$pipe\_part$bit"]
+      connect $inverter Y $part_p($bit)
+    }
+  }
+
+  set low [add_cell AO22x1_ASAP7_75t_R "eco_p$pipe\_select_low" $x $y]
+  connect $low A1 $part_n(0)
+  connect $low A2 [lindex $no_promote_qn 0]
+  connect $low B1 $part_p(0)
+  connect $low B2 [lindex $no_promote_qn 1]
+  set low_net [new_net "eco_p$pipe\_select_low"]
+  connect $low Y $low_net
+
+  set high [add_cell AO22x1_ASAP7_75t_R "eco_p$pipe\_select_high" $x $y]
+  connect $high A1 $part_n(0)
+  connect $high A2 [lindex $no_promote_qn 2]
+  connect $high B1 $part_p(0)
+  connect $high B2 [lindex $no_promote_qn 3]
+  set high_net [new_net "eco_p$pipe\_select_high"]
+  connect $high Y $high_net
+
+  set select [add_cell AO22x1_ASAP7_75t_R "eco_p$pipe\_promote_allowed" $x $y]
+  connect $select A1 $part_n(1)
+  connect $select A2 $low_net
+  connect $select B1 $part_p(1)
+  connect $select B2 $high_net
+  set allowed [new_net "eco_p$pipe\_promote_allowed"]
+  connect $select Y $allowed
+
+  set next [pin_net $valid D]
+  [$valid findITerm D] disconnect
+  set gate [add_cell AND2x2_ASAP7_75t_R "eco_p$pipe\_plru_write_valid" $x $y]
+  connect $gate A $next
+  connect $gate B $allowed
+  set gated [new_net "eco_p$pipe\_plru_write_valid"]
+  connect $gate Y $gated
+  connect $valid D $gated
+}
+
+# Placement and routing of the new cells (flow/eco/place_route.tcl)
+source $::env(SLC_ROOT)/flow/eco/place_route.tcl
+eco_place_route 1
+
+# The timer does not see the new ports, so their constraints are added to the
+# written SDC.
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
+set sdc_file [open $::env(RESULTS_DIR)/5_4_eco.sdc a]
+puts $sdc_file [join $port_constraints "\n"]
+close $sdc_file
+puts "eco: [llength $port_constraints] constraints of the new ports written"
