@@ -6,8 +6,7 @@ set def_file $::env(RESULTS_DIR)/5_revision_a.def
 if {$::env(SLC_RELINK_STEP) eq "def"} {
   read_db $::env(RESULTS_DIR)/5_route.odb
   set block [ord::get_db_block]
-  puts "relink: revision A has routing layers\
-    [[$block getMinRoutingLayer] getName] to [[$block getMaxRoutingLayer] getName]"
+  puts "relink: revision A routes on levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
   write_def $def_file
   exit
 }
@@ -21,6 +20,7 @@ set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 $block setMinRoutingLayer [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
 $block setMaxRoutingLayer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-puts "relink: [llength [$block getInsts]] instances, [llength [$block getNets]] nets,\
+puts "relink: levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer],\
+  [llength [$block getInsts]] instances, [llength [$block getNets]] nets,\
   slice abstract [[[ord::get_db] findMaster slc_slice] getMTermCount] pins"
 write_db $::env(RESULTS_DIR)/5_route.odb

@@ -50,6 +50,7 @@ proc connect {cell pin net} {
   [$cell findITerm $pin] connect $net
   touch $net
 }
+# Nets are named apart from cells, which share one name space in Verilog
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
@@ -159,7 +160,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
   foreach cell_master $path_cells {
     set cell [add_cell $cell_master "eco_no_promote_in$bit\_$step" [expr {$x - 2000 * ([llength $path_cells] - $step)}] $y]
     connect $cell A $net
-    set net [new_net "eco_no_promote_in$bit\_$step"]
+    set net [new_net "eco_no_promote_in$bit\_$step\_y"]
     connect $cell Y $net
     incr step
   }
@@ -203,7 +204,7 @@ foreach pipe {0 1} {
       lassign [$part getLocation] px py
       set inverter [add_cell INVx1_ASAP7_75t_R "eco_p$pipe\_part$bit" $px $py]
       connect $inverter A $part_n($bit)
-      set part_p($bit) [new_net "eco_p$pipe\_part$bit"]
+      set part_p($bit) [new_net "eco_p$pipe\_part$bit\_y"]
       connect $inverter Y $part_p($bit)
     }
   }
@@ -213,7 +214,7 @@ foreach pipe {0 1} {
   connect $low A2 [lindex $no_promote_qn 0]
   connect $low B1 $part_p(0)
   connect $low B2 [lindex $no_promote_qn 1]
-  set low_net [new_net "eco_p$pipe\_select_low"]
+  set low_net [new_net "eco_p$pipe\_select_low_y"]
   connect $low Y $low_net
 
   set high [add_cell AO22x1_ASAP7_75t_R "eco_p$pipe\_select_high" $x $y]
@@ -221,7 +222,7 @@ foreach pipe {0 1} {
   connect $high A2 [lindex $no_promote_qn 2]
   connect $high B1 $part_p(0)
   connect $high B2 [lindex $no_promote_qn 3]
-  set high_net [new_net "eco_p$pipe\_select_high"]
+  set high_net [new_net "eco_p$pipe\_select_high_y"]
   connect $high Y $high_net
 
   set select [add_cell AO22x1_ASAP7_75t_R "eco_p$pipe\_promote_allowed" $x $y]
@@ -229,7 +230,7 @@ foreach pipe {0 1} {
   connect $select A2 $low_net
   connect $select B1 $part_p(1)
   connect $select B2 $high_net
-  set allowed [new_net "eco_p$pipe\_promote_allowed"]
+  set allowed [new_net "eco_p$pipe\_promote_allowed_y"]
   connect $select Y $allowed
 
   set next [pin_net $valid D]
@@ -237,7 +238,7 @@ foreach pipe {0 1} {
   set gate [add_cell AND2x2_ASAP7_75t_R "eco_p$pipe\_plru_write_valid" $x $y]
   connect $gate A $next
   connect $gate B $allowed
-  set gated [new_net "eco_p$pipe\_plru_write_valid"]
+  set gated [new_net "eco_p$pipe\_plru_write_valid_y"]
   connect $gate Y $gated
   connect $valid D $gated
 }

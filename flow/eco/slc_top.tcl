@@ -78,6 +78,7 @@ proc connect {cell pin net} {
   [$cell findITerm $pin] connect $net
   touch $net
 }
+# Nets are named apart from cells, which share one name space in Verilog
 proc new_net {name} {
   set net [odb::dbNet_create [ord::get_db_block] $name]
   if {$net eq "NULL"} {
@@ -91,7 +92,7 @@ proc gate {master_name name x y inputs} {
   foreach {pin net} $inputs {
     connect $cell $pin $net
   }
-  set output [new_net $name]
+  set output [new_net "$name\_y"]
   connect $cell Y $output
   return $output
 }
