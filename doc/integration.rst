@@ -9,7 +9,7 @@ Items marked *planned* are not built yet.
 Views
 =====
 
-Two revisions are handed over: the frozen design, and the same design with the late no-promote change applied as an ECO. Each has these views of ``slc_top`` (planned, built by ``make``):
+Two revisions are handed over: revision A, the frozen design, and revision B, the same design with the late no-promote change applied as an ECO. ``make slc_top-views`` writes revision A's views of ``slc_top`` to ``build/slc_top/views`` and ``make slc_top_b-views`` writes revision B's to ``build/slc_top_b/views``:
 
 .. list-table::
    :header-rows: 1
@@ -143,10 +143,11 @@ To shift, set ``test_mode`` and ``scan_en`` to 1, run both clocks at 10 ns and r
 Late change
 ===========
 
-The no-promote change adds one ring-programmed bit per cache partition (planned):
+The no-promote change (revision B) adds one ring-programmed bit per cache partition:
 
 * CTRL[11:8] becomes ``no_promote[3:0]``, read and write. The bits reset to 0 and cross to the core with the rest of CTRL.
 * Each slice gets one new 4-bit input, ``cfg_no_promote``, from the top, on free M4 positions among the configuration pins of its west edge.
 * When ``no_promote[p]`` is 1, a lookup of partition p that matches a line leaves the PLRU state unchanged, and a line it allocates is not promoted (the PLRU state of the set is left as it was). Everything else, including the victim choice, is unchanged.
 * With every bit at 0 each port behaves cycle for cycle as in the frozen revision. No top-level port is added or changed.
-* The change adds or moves at most 300 cells per slice and 40 at the top. Its new flops join existing clock leaves and scan chains, so chain lengths grow by a few flops.
+* The change adds 35 cells to each slice and 31 to the top, against the change order's 300 and 40, and moves none. Its new flops join existing clock leaves and scan chains: each slice chain grows by two flops, and the top's core and ring chains that hold the new registers by one each.
+* ``cfg_no_promote[3:0]`` lies on M4 at the slice's west edge, on the four positions above ``cfg_way_mask[63]`` at the same 0.096 um pitch.

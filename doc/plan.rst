@@ -525,7 +525,27 @@ No top signal pin uses M7, so the reserved M7 tracks stay empty. Top signal rout
 Late change
 -----------
 
-The no-promote change is prepared for in the frozen design. Its four bits will go into CTRL[11:8], which already crosses to the core, so the top needs no new crossing. The change will be placed and routed incrementally on the routed databases rather than made in metal alone, so the slices carry no spare gates, which would serve no function in the frozen revision. Its new cells go on free sites beside the PLRU update logic, which the slice's 52% utilization leaves, and the new input ``cfg_no_promote`` takes four free M4 positions among the configuration pins on the west edge. That edge holds 653 pins over 112.6 um at a 0.096 um pitch, so about 500 positions are still free (the slice's LEF of run ``slc_slice_route_10``). *Bakewell-SLC integration notes* describe what the change does at the ports.
+The no-promote change is revision B. Its four bits are CTRL[11:8], which crosses to the core with the rest of CTRL, so the top needs no new crossing, and each slice gets them on a new input ``cfg_no_promote``. The change is an ECO on each level's signed-off database rather than a metal-only change, since the slices carry no spare gates, which would serve no function in revision A. The frozen RTL and scripts stay as they are: the RTL and test changes are patches in ``eco/``, which ``make`` applies to a copy of the sources, and that copy is synthesized so that sign-off can prove the layout against it.
+
+The new cells are written out by hand, in ``flow/eco/slc_slice.tcl`` and ``flow/eco/slc_top.tcl``, from the patched RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 62 20
+
+   * - Level
+     - Cells
+     - Count
+   * - ``slc_slice``
+     - Four registers for ``no_promote``, each beside a way mask register, on its clock leaf and ahead of it in its scan chain. Each input copies the path of ``cfg_way_mask[63]`` cell for cell (an input buffer and four hold buffers). In each pipe, three AO22 cells pick the inverted bit of the lookup's partition (``compare_part``), an AND2 gates the next state of ``plru_write_valid`` with it, and an inverter gives ``compare_part`` where no true copy exists
+     - 35
+   * - ``slc_top``
+     - Four CTRL[11:8] registers in the core, each ahead of its ``captured_data`` register in the chain, with one OAI22 each and three shared NAND gates for load, hold and reset. An inverter per bit drives the four slices. Four ring copy registers held inverted, so that their QN is the copy, with one AOI22 each and one inverter for the capture term. The ring read adds one AO21 per bit ahead of ``ring_out_data[11:8]``, and two OR4 and a NOR3 decode a read of index 0
+     - 31
+
+The slice's inputs take the next four M4 positions above ``cfg_way_mask[63]`` on the west edge, at the configuration pins' 0.096 um pitch. Every cell of revision A is locked while the new cells are legalized at the mean of the pins they connect to, and only the nets they touch lose their wires and are routed again. The top's database cannot give the slice master new pins, so it goes through DEF into a database read with revision B's slice abstract (``flow/eco/relink.tcl``); a comparison of the two databases found the same placement, wires, special wires, blockages, tracks, rows and rules.
+
+The change order allows 300 added or moved cells per slice and 40 at the top. Revision B's sign-off configurations (``signoff/slc_slice_b.toml``, ``signoff/slc_top_b.toml``) include the same limits, hold the placement and outline of revision A (and the top's pins) in their ``[frozen]`` table, and bound the added, removed, moved and resized cells by those figures. *Bakewell-SLC integration notes* describe what the change does at the ports.
 
 Power plan
 ==========

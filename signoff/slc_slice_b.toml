@@ -4,6 +4,11 @@ include = "signoff/slc_slice.limits.toml"
 name = "slc_slice-b"
 design = "build/eco/slc_slice.json"
 
+# The reference netlist is revision A's synthesized netlist with the change
+# written in by the layout's own script. Against a fresh synthesis of the
+# patched RTL, 11 of the slice's 7,109 registers were left undecided (address
+# fields of pipe 0's result FIFO, whose XOR trees synthesis had built another
+# way); rtl still compares the layout with revision B's RTL itself.
 [files]
 synth = "build/slc_slice_b/synth.v"
 odb = "build/slc_slice_b/final.odb"

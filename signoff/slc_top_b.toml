@@ -10,6 +10,11 @@ patience = 3
 slice_views = "build/slc_slice_b/views"
 top_build = "build/slc_top_b"
 
+# The reference netlist is revision A's synthesized netlist with the change
+# written in by the layout's own script. Against a fresh synthesis of the
+# patched RTL, 11 of the slice's 7,109 registers were left undecided (address
+# fields of pipe 0's result FIFO, whose XOR trees synthesis had built another
+# way); rtl still compares the layout with revision B's RTL itself.
 [files]
 synth = "$top_build/synth.v"
 odb = "$top_build/final.odb"

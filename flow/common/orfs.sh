@@ -147,6 +147,13 @@ case $stage in
     cp "$results/5_4_eco.odb" "$build/eco.odb"
     cp "$results/5_4_eco.sdc" "$build/eco.sdc"
     ;;
+  revision_b_netlist)
+    # The same change written into revision A's synthesized netlist, as the
+    # reference that sign-off proves revision B's layout against
+    orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/eco/$level.tcl" RUN_LOG_NAME_STEM="1_revision_b_netlist" \
+      SLC_ECO_NETLIST="$SLC_FROM/synth.v" SLC_ECO_OUT="$build/synth.odb"
+    ODB="$build/synth.odb" NETLIST="$build/synth.v" openroad -no_init -exit "$root/flow/slc_top/write_netlist.tcl"
+    ;;
   top_revision_b)
     # The no-promote change (flow/eco/slc_top.tcl) on revision A's database
     # before its final stage, from the build folder SLC_FROM, relinked to

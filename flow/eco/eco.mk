@@ -1,8 +1,9 @@
 # Revision B: the late no-promote change, included by the root Makefile
 # The frozen sources and scripts stay as they are. The patches of eco/ are
-# applied to a copy (build/eco/src), which is synthesized for the equivalence
-# check, and the layout change is a script on each level's signed-off
-# database (flow/eco/LEVEL.tcl), ahead of the usual final stage.
+# applied to a copy (build/eco/src), which the bench and the RTL proof read.
+# The change is a script of each level (flow/eco/LEVEL.tcl), run on revision
+# A's synthesized netlist for the equivalence check's reference and on its
+# signed-off database for the layout, ahead of the usual final stage.
 
 ECO := build/eco
 SLICE_B := build/slc_slice_b
@@ -11,12 +12,9 @@ ECO_PATCHES := eco/no_promote_rtl.patch eco/no_promote_tb.patch
 ECO_COPIED := $(shell find rtl tb model tests doc designs -type f -not -name '*.pyc' 2>/dev/null | sort) design.json
 SLICE_B_VIEWS := $(SLICE_B)/views
 ECO_LAYOUT := flow/eco/place_route.tcl flow/scripts/v1_clear.tcl flow/scripts/v1_rule.tcl
-# Revision B's RTL list of a level, read when a recipe runs
-ECO_RTL = $$(cat $(ECO)/$(1).files)
-ECO_RTL_ABS = $$(for file in $$(cat $(ECO)/$(1).files); do printf "%s " "$(SLC_ROOT)/$$file"; done)
 
 .PHONY: eco-sources slc_slice_b-synth slc_slice_b-eco slc_slice_b-final slc_slice_b-views slc_slice_b-signoff \
-  slc_top_b-synth slc_top_b-eco slc_top_b-final slc_top_b-signoff revision_b
+  slc_top_b-synth slc_top_b-eco slc_top_b-final slc_top_b-views slc_top_b-signoff revision_b
 
 eco-sources:
 	$(STAGE) --name $@ --stamp $(ECO)/sources.hash \
@@ -25,20 +23,22 @@ eco-sources:
 	  -- $(PYTHON) scripts/eco_sources.py --out $(ECO) $(ECO_PATCHES)
 
 # slc_slice
-slc_slice_b-synth: eco-sources
+# Revision B's reference netlist: the change written into revision A's
+# synthesized netlist by the layout's own script (flow/eco/common.tcl)
+slc_slice_b-synth: eco-sources slc_slice-synth
 	$(STAGE) --name $@ --stamp $(SLICE_B)/synth.hash \
-	  --output $(SLICE_B)/synth.odb --output $(SLICE_B)/synth.v \
-	  $(addprefix --input ,$(ECO)/slc_slice.json $(ECO_PATCHES) $(SLICE_RTL) $(SLICE_CONFIG) $(SLICE_SDC) $(FLOW_COMMON) $(SYNTH_SCRIPTS)) \
-	  --setting "dont_use=$(DONT_USE_SYNTH)" \
-	  --input-section flow/common/orfs.sh:synth \
-	  -- sh -c 'SLC_BUILD=$(SLC_ROOT)/$(SLICE_B) SLC_RTL_FILES="$(call ECO_RTL,slc_slice)" \
-	    SLC_SLICE_RTL="$(call ECO_RTL_ABS,slc_slice)" flow/common/orfs.sh slc_slice synth'
+	  --output $(SLICE_B)/synth.v \
+	  $(addprefix --input ,$(SLICE)/synth.v $(ECO_PATCHES) $(SLICE_CONFIG) $(FLOW_COMMON) flow/eco/slc_slice.tcl flow/eco/common.tcl \
+	    flow/slc_top/write_netlist.tcl) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:revision_b_netlist \
+	  -- env SLC_FROM=$(SLC_ROOT)/$(SLICE) SLC_BUILD=$(SLC_ROOT)/$(SLICE_B) flow/common/orfs.sh slc_slice revision_b_netlist
 
 slc_slice_b-eco: slc_slice_b-synth slc_slice-final
 	$(STAGE) --name $@ --stamp $(SLICE_B)/eco.hash \
 	  --output $(SLICE_B)/eco.odb --output $(SLICE_B)/eco.sdc \
 	  $(addprefix --input ,$(SLICE)/eco.odb $(SLICE)/eco.sdc $(SLICE)/route.guide $(ECO_PATCHES) $(SLICE_CONFIG) \
-	    $(SLICE_CTS_CONFIG) $(FLOW_COMMON) flow/eco/slc_slice.tcl $(ECO_LAYOUT)) \
+	    $(SLICE_CTS_CONFIG) $(FLOW_COMMON) flow/eco/slc_slice.tcl flow/eco/common.tcl $(ECO_LAYOUT)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:revision_b \
 	  -- env SLC_FROM=$(SLC_ROOT)/$(SLICE) SLC_BUILD=$(SLC_ROOT)/$(SLICE_B) flow/common/orfs.sh slc_slice revision_b
@@ -68,20 +68,20 @@ slc_slice_b-signoff: slc_slice_b-final
 slc_top_b-%: export SLC_SLICE_VIEWS = $(abspath $(SLICE_B_VIEWS))
 TOP_B_SLICE_VIEWS := $(SLICE_B_VIEWS)/slc_slice.lef $(SLICE_B_VIEWS)/slc_slice_slow.lib $(SLICE_B_VIEWS)/slc_slice_fast.lib
 
-slc_top_b-synth: eco-sources slc_slice_b-views
+slc_top_b-synth: eco-sources slc_top-synth slc_slice_b-views
 	$(STAGE) --name $@ --stamp $(TOP_B)/synth.hash \
-	  --output $(TOP_B)/synth.odb --output $(TOP_B)/synth.v \
-	  $(addprefix --input ,$(ECO)/design.json $(ECO_PATCHES) $(TOP_RTL) $(TOP_CONFIG) $(TOP_SDC) $(TOP_B_SLICE_VIEWS) $(FLOW_COMMON) $(SYNTH_SCRIPTS)) \
-	  --setting "dont_use=$(DONT_USE_SYNTH)" \
-	  --input-section flow/common/orfs.sh:synth \
-	  -- sh -c 'SLC_BUILD=$(SLC_ROOT)/$(TOP_B) SLC_RTL_FILES="$(call ECO_RTL,slc_top)" \
-	    SLC_TOP_RTL="$(call ECO_RTL_ABS,slc_top)" flow/common/orfs.sh slc_top synth'
+	  --output $(TOP_B)/synth.v \
+	  $(addprefix --input ,$(TOP)/synth.v $(ECO_PATCHES) $(TOP_CONFIG) $(TOP_B_SLICE_VIEWS) $(FLOW_COMMON) flow/eco/slc_top.tcl flow/eco/common.tcl \
+	    flow/slc_top/write_netlist.tcl) \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --input-section flow/common/orfs.sh:revision_b_netlist \
+	  -- env SLC_FROM=$(SLC_ROOT)/$(TOP) SLC_BUILD=$(SLC_ROOT)/$(TOP_B) flow/common/orfs.sh slc_top revision_b_netlist
 
 slc_top_b-eco: slc_top_b-synth slc_top-final
 	$(STAGE) --name $@ --stamp $(TOP_B)/eco.hash \
 	  --output $(TOP_B)/eco.odb --output $(TOP_B)/eco.sdc \
 	  $(addprefix --input ,$(TOP)/eco.odb $(TOP)/eco.sdc $(TOP)/route.guide $(ECO_PATCHES) $(TOP_CONFIG) $(TOP_B_SLICE_VIEWS) \
-	    $(FLOW_COMMON) flow/eco/slc_top.tcl flow/eco/relink.tcl $(ECO_LAYOUT)) \
+	    $(FLOW_COMMON) flow/eco/slc_top.tcl flow/eco/common.tcl flow/eco/relink.tcl $(ECO_LAYOUT)) \
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:top_revision_b \
 	  -- env SLC_FROM=$(SLC_ROOT)/$(TOP) SLC_BUILD=$(SLC_ROOT)/$(TOP_B) flow/common/orfs.sh slc_top top_revision_b
@@ -94,7 +94,19 @@ slc_top_b-final: slc_top_b-eco
 	  --input-section flow/common/orfs.sh:final \
 	  -- env SLC_BUILD=$(SLC_ROOT)/$(TOP_B) SLC_FINAL_FROM=eco flow/common/orfs.sh slc_top final
 
+TOP_B_VIEWS := $(TOP_B)/views
+slc_top_b-views: slc_top_b-final
+	@mkdir -p $(TOP_B_VIEWS)
+	sed '/^set_driving_cell/d' constraints/slc_top.func.sdc > $(TOP_B)/views.sdc
+	SLC_VIEWS_SDC=$(abspath $(TOP_B)/views.sdc) $(STAGE) --name $@ --stamp $(TOP_B)/views.hash \
+	  $(addprefix --output ,$(addprefix $(TOP_B_VIEWS)/slc_top,.lef _slow.lib _fast.lib _typical.lib .gds .v)) \
+	  $(addprefix --input ,$(TOP_B)/final.odb $(TOP_B)/final.spef $(TOP_B)/final.gds $(TOP_B)/final.v \
+	    $(TOP_B)/views.sdc $(TOP_CONFIG) $(TOP_B_SLICE_VIEWS) $(FLOW_COMMON) flow/scripts/write_views.tcl) \
+	  --input-section flow/common/orfs.sh:views \
+	  -- env SLC_BUILD=$(SLC_ROOT)/$(TOP_B) flow/common/orfs.sh slc_top views
+	cp constraints/slc_top.func.sdc constraints/slc_top.shift.sdc $(TOP_B)/final.spef $(TOP_B_VIEWS)/
+
 slc_top_b-signoff: slc_top_b-final
 	signoff run signoff/slc_top_b.toml --out build/signoff/slc_top_b -j $(NUM_CORES)
 
-revision_b: slc_slice_b-views slc_top_b-final
+revision_b: slc_slice_b-views slc_top_b-views

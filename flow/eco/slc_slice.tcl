@@ -1,101 +1,54 @@
-# Revision B of slc_slice: the no-promote change on the signed-off database
+# Revision B of slc_slice: the no-promote change
 #
-# The cells are written out by hand from the patched RTL (eco/no_promote_rtl.patch)
-# and proved against its synthesis by sign-off's equivalence check. Every cell
-# of revision A keeps its place; the new ones go on free sites beside the
-# cells they connect to, and only the nets that they touch are rerouted.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The cells are written out by hand from the patched RTL
+# (eco/no_promote_rtl.patch). On revision A's routed database every cell keeps
+# its place, the new ones go on free sites beside the cells they connect to,
+# and only the nets that they touch are rerouted. The same script writes the
+# same cells into revision A's synthesized netlist for the equivalence check
+# (flow/eco/common.tcl).
+source $::env(SLC_ROOT)/flow/eco/common.tcl
+eco_open
 set block [ord::get_db_block]
-set db [ord::get_db]
-set tech [ord::get_db_tech]
-
-proc master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "eco: no cell $name"
-  }
-  return $master
-}
-
-proc inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "eco: [$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-set ::new_cells {}
-set ::touched [dict create]
-proc touch {net} {
-  dict set ::touched [$net getName] $net
-}
-proc add_cell {master_name name x y} {
-  set cell [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  lappend ::new_cells $cell
-  return $cell
-}
-proc connect {cell pin net} {
-  [$cell findITerm $pin] connect $net
-  touch $net
-}
-# Nets are named apart from cells, which share one name space in Verilog
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} {
-    error "eco: net $name exists"
-  }
-  $net setSigType SIGNAL
-  return $net
-}
 
 # Ports
 # cfg_no_promote takes the next four M4 positions above cfg_way_mask[63] on
 # the west edge, at the configuration pins' own pitch and shape.
-set last_pin [lindex [[$block findBTerm {cfg_way_mask[63]}] getBPins] 0]
-set last_box [lindex [$last_pin getBoxes] 0]
-set pin_layer [$last_box getTechLayer]
-set pin_pitch 96
 set port_nets {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set name "cfg_no_promote\[$bit\]"
-  set net [new_net $name]
+  set net [odb::dbNet_create $block $name]
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setIoType INPUT
   $bterm setSigType SIGNAL
-  set bpin [odb::dbBPin_create $bterm]
-  set offset [expr {($bit + 1) * $pin_pitch}]
-  odb::dbBox_create $bpin $pin_layer [$last_box xMin] [expr {[$last_box yMin] + $offset}] \
-    [$last_box xMax] [expr {[$last_box yMax] + $offset}]
-  $bpin setPlacementStatus [$last_pin getPlacementStatus]
   lappend port_nets $net
 }
-
-# Constraints of the new ports, as those of cfg_way_mask[63]
-# The timer does not see ports made in this session, so the lines are copied
-# into the written SDC.
-set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
-set port_constraints {}
-foreach line [split [read $sdc_file] "\n"] {
-  if {[string first "\[get_ports {cfg_way_mask\[63\]}\]" $line] < 0} continue
+if {!$::eco_netlist} {
+  set last_pin [lindex [[$block findBTerm {cfg_way_mask[63]}] getBPins] 0]
+  set last_box [lindex [$last_pin getBoxes] 0]
+  set pin_pitch 96
   for {set bit 0} {$bit < 4} {incr bit} {
-    lappend port_constraints [string map [list {cfg_way_mask[63]} "cfg_no_promote\[$bit\]"] $line]
+    set bpin [odb::dbBPin_create [[lindex $port_nets $bit] get1stBTerm]]
+    set offset [expr {($bit + 1) * $pin_pitch}]
+    odb::dbBox_create $bpin [$last_box getTechLayer] [$last_box xMin] [expr {[$last_box yMin] + $offset}] \
+      [$last_box xMax] [expr {[$last_box yMax] + $offset}]
+    $bpin setPlacementStatus [$last_pin getPlacementStatus]
   }
-}
-close $sdc_file
-if {[llength $port_constraints] == 0} {
-  error "eco: no constraint of cfg_way_mask\[63\] to copy"
+
+  # Constraints of the new ports, as those of cfg_way_mask[63]. The timer
+  # does not see ports made in this session, so the lines are added to the
+  # written SDC.
+  set sdc_file [open $::env(RESULTS_DIR)/5_route.sdc]
+  set port_constraints {}
+  foreach line [split [read $sdc_file] "\n"] {
+    if {[string first "\[get_ports {cfg_way_mask\[63\]}\]" $line] < 0} continue
+    for {set bit 0} {$bit < 4} {incr bit} {
+      lappend port_constraints [string map [list {cfg_way_mask[63]} "cfg_no_promote\[$bit\]"] $line]
+    }
+  }
+  close $sdc_file
+  if {[llength $port_constraints] == 0} {
+    error "eco: no constraint of cfg_way_mask\[63\] to copy"
+  }
 }
 
 # Configuration registers
@@ -119,7 +72,7 @@ proc input_path {port_net} {
     }
     set cell [[lindex $loads 0] getInst]
     set cell_master [[$cell getMaster] getName]
-    if {[string match SDFH* $cell_master]} {
+    if {[is_register $cell]} {
       return [list $cells $cell]
     }
     lappend cells $cell_master
@@ -139,8 +92,11 @@ set no_promote_qn {}
 set used {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set port_net [lindex $port_nets $bit]
-  set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBoxes]
-  set pin_y [[lindex $pin_box 0] yMin]
+  set pin_y 0
+  if {!$::eco_netlist} {
+    set pin_box [[lindex [[lindex [$port_net getBTerms] 0] getBPins] 0] getBoxes]
+    set pin_y [[lindex $pin_box 0] yMin]
+  }
   set best ""
   set best_distance 1e30
   foreach cell $way_registers {
@@ -165,17 +121,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
     incr step
   }
 
-  set register [add_cell [[$best getMaster] getName] "no_promote\\\[$bit\\\]\$_DFF_P_" $x $y]
+  set register [add_register "no_promote\\\[$bit\\\]\$_DFF_P_" $best]
   connect $register D $net
-  connect $register CLK [pin_net $best CLK]
-  connect $register SE [pin_net $best SE]
-  set chain_net [pin_net $best SI]
-  [$best findITerm SI] disconnect
-  connect $register SI $chain_net
-  set qn [new_net "eco_no_promote_n$bit"]
-  connect $register QN $qn
-  connect $best SI $qn
-  lappend no_promote_qn $qn
+  lappend no_promote_qn [pin_net $register QN]
   puts "eco: no_promote\[$bit\] beside [$best getName], clock [[pin_net $best CLK] getName]"
 }
 
@@ -241,6 +189,11 @@ foreach pipe {0 1} {
   set gated [new_net "eco_p$pipe\_plru_write_valid_y"]
   connect $gate Y $gated
   connect $valid D $gated
+}
+
+if {$::eco_netlist} {
+  eco_write_netlist
+  exit
 }
 
 # Placement and routing of the new cells (flow/eco/place_route.tcl)

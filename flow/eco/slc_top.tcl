@@ -1,116 +1,15 @@
-# Revision B of slc_top: the no-promote change on the signed-off database
+# Revision B of slc_top: the no-promote change
 #
-# The cells are written out by hand from the patched RTL (eco/no_promote_rtl.patch)
-# and proved against its synthesis by sign-off's equivalence check. The
-# database is revision A's, relinked to revision B's slice abstract
-# (flow/eco/relink.tcl). Every cell of revision A keeps its place; the new
-# ones go on free sites beside the cells they connect to, and only the nets
-# that they touch are rerouted.
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# The cells are written out by hand from the patched RTL
+# (eco/no_promote_rtl.patch). The layout is revision A's routed database,
+# relinked to revision B's slice abstract (flow/eco/relink.tcl); every cell
+# keeps its place, the new ones go on free sites beside the cells they connect
+# to, and only the nets that they touch are rerouted. The same script writes
+# the same cells into revision A's synthesized netlist for the equivalence
+# check (flow/eco/common.tcl).
+source $::env(SLC_ROOT)/flow/eco/common.tcl
+eco_open
 set block [ord::get_db_block]
-
-proc master {name} {
-  set master [[ord::get_db] findMaster $name]
-  if {$master eq "NULL"} {
-    error "eco: no cell $name"
-  }
-  return $master
-}
-
-proc inst {name} {
-  set inst [[ord::get_db_block] findInst $name]
-  if {$inst eq "NULL"} {
-    error "eco: no instance $name"
-  }
-  return $inst
-}
-
-proc pin_net {inst pin} {
-  set net [[$inst findITerm $pin] getNet]
-  if {$net eq "NULL"} {
-    error "eco: [$inst getName]/$pin is not connected"
-  }
-  return $net
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "eco: [$net getName] has no cell driver"
-}
-
-proc expect_master {cell pattern} {
-  if {![string match $pattern [[$cell getMaster] getName]]} {
-    error "eco: [$cell getName] is [[$cell getMaster] getName], not $pattern"
-  }
-}
-
-# Buffers and inverters between a net and the register that drives it
-proc behind_buffers {net} {
-  set cell [driver $net]
-  while {[string match BUF* [[$cell getMaster] getName]]} {
-    set net [pin_net $cell A]
-    set cell [driver $net]
-  }
-  return $cell
-}
-
-set ::new_cells {}
-set ::touched [dict create]
-proc touch {net} {
-  dict set ::touched [$net getName] $net
-}
-proc add_cell {master_name name x y} {
-  set cell [odb::dbInst_create [ord::get_db_block] [master $master_name] $name]
-  if {$cell eq "NULL"} {
-    error "eco: instance $name exists"
-  }
-  $cell setLocation $x $y
-  $cell setPlacementStatus PLACED
-  lappend ::new_cells $cell
-  return $cell
-}
-proc connect {cell pin net} {
-  [$cell findITerm $pin] connect $net
-  touch $net
-}
-# Nets are named apart from cells, which share one name space in Verilog
-proc new_net {name} {
-  set net [odb::dbNet_create [ord::get_db_block] $name]
-  if {$net eq "NULL"} {
-    error "eco: net $name exists"
-  }
-  $net setSigType SIGNAL
-  return $net
-}
-proc gate {master_name name x y inputs} {
-  set cell [add_cell $master_name $name $x $y]
-  foreach {pin net} $inputs {
-    connect $cell $pin $net
-  }
-  set output [new_net "$name\_y"]
-  connect $cell Y $output
-  return $output
-}
-
-# A new register ahead of an old one in its scan chain, on its clock leaf
-proc add_register {master_name name neighbour} {
-  lassign [$neighbour getLocation] x y
-  set register [add_cell $master_name $name $x $y]
-  connect $register CLK [pin_net $neighbour CLK]
-  connect $register SE [pin_net $neighbour SE]
-  set chain [pin_net $neighbour SI]
-  [$neighbour findITerm SI] disconnect
-  connect $register SI $chain
-  set output [new_net "[string map {\\ {} \[ _ \] {} $ _} $name]_qn"]
-  connect $register QN $output
-  connect $neighbour SI $output
-  return $register
-}
 
 # Load decode of CTRL in the core
 # CTRL.enable's next state is run & (enable | load & data[0]), with load =
@@ -144,7 +43,7 @@ set no_promote {}
 set no_promote_n {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set data [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"]
-  set register [add_register [[$data getMaster] getName] "u_config.no_promote\\\[$bit\\\]\$_SDFFE_PN0P_" $data]
+  set register [add_register "u_config.no_promote\\\[$bit\\\]\$_SDFFE_PN0P_" $data]
   set register_qn [pin_net $register QN]
   lassign [$data getLocation] x y
   set next [gate OAI22x1_ASAP7_75t_R "eco_no_promote_next$bit" $x $y \
@@ -180,7 +79,7 @@ set capture [gate INVx1_ASAP7_75t_R eco_copy_capture $x $y [list A $capture_n]]
 set copy {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set neighbour [inst "u_status_copy.copy_way_mask\\\[[expr {$bit + 1}]\\\]\$_DFFE_PP_"]
-  set register [add_register [[$neighbour getMaster] getName] "u_status_copy.copy_no_promote\\\[$bit\\\]\$_DFFE_PP_" $neighbour]
+  set register [add_register "u_status_copy.copy_no_promote\\\[$bit\\\]\$_DFFE_PP_" $neighbour]
   set register_qn [pin_net $register QN]
   lassign [$neighbour getLocation] x y
   set next [gate AOI22x1_ASAP7_75t_R "eco_copy_no_promote_next$bit" $x $y \
@@ -198,17 +97,7 @@ expect_master $out_next AO21*
 set pass [pin_net $out_next A2]
 set index {}
 for {set bit 0} {$bit < 8} {incr bit} {
-  set port_net [[$block findBTerm "ring_in_addr\[$bit\]"] getNet]
-  set buffer ""
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      set buffer [$iterm getInst]
-    }
-  }
-  if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-    error "eco: ring_in_addr\[$bit\] has no input buffer"
-  }
-  lappend index [pin_net $buffer Y]
+  lappend index [port_input "ring_in_addr\[$bit\]"]
 }
 lassign [$out8 getLocation] x y
 set index_low [gate OR4x1_ASAP7_75t_R eco_ctrl_index_low $x $y \
@@ -227,6 +116,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 }
 
 puts "eco: [llength $::new_cells] cells added"
+if {$::eco_netlist} {
+  eco_write_netlist
+  exit
+}
 
 # Placement and routing of the new cells (flow/eco/place_route.tcl)
 source $::env(SLC_ROOT)/flow/eco/place_route.tcl

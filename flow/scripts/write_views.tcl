@@ -4,6 +4,9 @@ set corner $::env(SLC_VIEW_CORNER)
 set views $::env(SLC_VIEWS)
 set design $::env(DESIGN_NAME)
 set build $::env(SLC_ROOT)/build/$design
+if {[info exists ::env(SLC_BUILD)]} {
+  set build $::env(SLC_BUILD)
+}
 
 # Libraries of the one corner
 switch $corner {

@@ -25,7 +25,7 @@ TOP_CTS := flow/slc_top/pre_cts.tcl flow/slc_top/post_cts.tcl flow/slc_top/set_r
 # slc_top_cts_3a). The figures come from sign-off and the report targets.
 slc_top-%: export SKIP_REPORT_METRICS = 1
 
-.PHONY: slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-route slc_top-eco slc_top-final \
+.PHONY: slc_top-views slc_top-netlist slc_top-synth slc_top-floorplan slc_top-place slc_top-cts slc_top-grt slc_top-route slc_top-eco slc_top-final \
   slc_top-signoff slc_top-early slc_top-check slc_top-report slc_top-flat-timing
 
 # The netlist alone, which needs no slice views
@@ -108,6 +108,20 @@ slc_top-final: slc_top-eco
 	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
 	  --input-section flow/common/orfs.sh:final \
 	  -- env SLC_FINAL_FROM=eco flow/common/orfs.sh slc_top final
+
+# Hand-off views of the top: LEF, Liberty one corner a session, netlist,
+# GDS and the SDC of both modes
+TOP_VIEWS := $(TOP)/views
+slc_top-views: slc_top-final
+	@mkdir -p $(TOP_VIEWS)
+	sed '/^set_driving_cell/d' constraints/slc_top.func.sdc > $(TOP)/views.sdc
+	SLC_VIEWS_SDC=$(abspath $(TOP)/views.sdc) $(STAGE) --name $@ --stamp $(TOP)/views.hash \
+	  $(addprefix --output ,$(addprefix $(TOP_VIEWS)/slc_top,.lef _slow.lib _fast.lib _typical.lib .gds .v)) \
+	  $(addprefix --input ,$(TOP)/final.odb $(TOP)/final.spef $(TOP)/final.gds $(TOP)/final.v \
+	    $(TOP)/views.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) flow/scripts/write_views.tcl) \
+	  --input-section flow/common/orfs.sh:views \
+	  -- flow/common/orfs.sh slc_top views
+	cp constraints/slc_top.func.sdc constraints/slc_top.shift.sdc $(TOP)/final.spef $(TOP_VIEWS)/
 
 slc_top-signoff: slc_top-final
 	signoff run signoff/slc_top.toml --out build/signoff/slc_top -j $(NUM_CORES)
