@@ -164,26 +164,34 @@ include flow/slc_top/top.mk
 include flow/eco/eco.mk
 
 # Sign-off
-# Both levels from a clean checkout to GDS and the command's whole run, then
-# the targets that the command does not measure. The top is built on the
-# slice's views, so they come first (make runs the list in order).
-.PHONY: checks
+# Both levels of both revisions from a clean checkout to GDS and the
+# command's whole run, then the targets that the command does not measure.
+# The top is built on the slice's views and revision B on revision A's
+# databases, so they come first (make runs the list in order), and a top's
+# run waits for its slice's, whose verdict it reads.
+.PHONY: checks checks_b
 # A level whose sign-off fails still lets the rest run, so that one pass lists
-# every miss; the target fails at the end if either verdict is FAIL.
-SIGNOFF_RUN = signoff-run-slc_slice signoff-run-slc_top
-signoff: slc_slice-views $(SIGNOFF_RUN)
+# every miss; the target fails at the end if any verdict is FAIL.
+SIGNOFF_RUN = signoff-run-slc_slice signoff-run-slc_top signoff-run-slc_slice_b signoff-run-slc_top_b
+SIGNOFF_NAMES = slc_slice slc_top slc_slice_b slc_top_b
+signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views
 	$(MAKE) --no-print-directory checks
-	@for level in slc_slice slc_top; do \
+	$(MAKE) --no-print-directory checks_b
+	@for level in $(SIGNOFF_NAMES); do \
 	  test -f build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; exit 1; }; \
 	  grep -h '"verdict"' build/signoff/$$level/report.json | head -n 1 | sed "s/^/$$level: /"; \
 	done
-	@! grep -l '"verdict": *"\(FAIL\|ERROR\)"' build/signoff/slc_slice/report.json build/signoff/slc_top/report.json
+	@! grep -l '"verdict": *"\(FAIL\|ERROR\)"' $(foreach level,$(SIGNOFF_NAMES),build/signoff/$(level)/report.json)
 
 .PHONY: $(SIGNOFF_RUN)
 signoff-run-slc_slice: slc_slice-final
 	-$(MAKE) --no-print-directory slc_slice-signoff
-signoff-run-slc_top: slc_top-final
+signoff-run-slc_top: slc_top-final signoff-run-slc_slice
 	-$(MAKE) --no-print-directory slc_top-signoff
+signoff-run-slc_slice_b: slc_slice_b-final eco-sources
+	-$(MAKE) --no-print-directory slc_slice_b-signoff
+signoff-run-slc_top_b: slc_top_b-final eco-sources signoff-run-slc_slice_b
+	-$(MAKE) --no-print-directory slc_top_b-signoff
 
 checks:
 	$(PYTHON) scripts/check_floorplan.py --level slc_slice --odb $(SLICE)/place.odb

@@ -19,14 +19,17 @@ liberty="${FLOW_HOME:-}/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220
 
 work=$(mktemp -d "${TMPDIR:-/tmp}/fourstate.XXXXXX")
 trap 'rm -rf "$work"' EXIT
-files=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || fail "design.json has no file list"
+# SLC_DESIGN names another design description, such as revision B's
+design=${SLC_DESIGN:-design.json}
+files=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "$design") || fail "$design has no file list"
 
 # Broken copy: CTRL.enable loses its reset, so the client ports stay unknown
 if [ "${1:-}" = "--broken" ]; then
   mkdir "$work/rtl"
   cp $files "$work/rtl/"
   sed -i '0,/^ *enable <= 1.b0;/{/^ *enable <= 1.b0;/d}' "$work/rtl/slc_config.sv"
-  cmp -s rtl/slc_config.sv "$work/rtl/slc_config.sv" && fail "the reset of enable was not found in rtl/slc_config.sv"
+  config=$(printf "%s\n" $files | grep '/slc_config.sv$')
+  cmp -s "$config" "$work/rtl/slc_config.sv" && fail "the reset of enable was not found in $config"
   files=$(for file in $files; do echo "$work/rtl/$(basename "$file")"; done | tr "\n" " ")
 elif [ -n "${1:-}" ]; then
   fail "unknown option $1"

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write runs/signoff.csv from the sign-off reports of both levels."""
+"""Write runs/signoff.csv from the sign-off reports of both levels and both revisions."""
 import argparse
 import csv
 import json
@@ -15,6 +15,7 @@ FIGURES = [
     "cell_area_um2",
     "core_area_um2",
     "die_area_um2",
+    "eco_cells",
     "excepted_endpoints",
     "exceptions",
     "hold_slack_ns",
@@ -32,7 +33,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--reports", default="build/signoff")
     parser.add_argument("--out", default="runs/signoff.csv")
-    parser.add_argument("levels", nargs="*", default=["slc_slice", "slc_top"],
+    parser.add_argument("levels", nargs="*", default=["slc_slice", "slc_top",
+                                                       "slc_slice-b=build/signoff/slc_slice_b/report.json",
+                                                       "slc_top-b=build/signoff/slc_top_b/report.json"],
                         help="LEVEL, or LEVEL=REPORT for a report elsewhere")
     args = parser.parse_args()
 

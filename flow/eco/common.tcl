@@ -69,7 +69,7 @@ proc expect_master {cell pattern} {
 }
 
 proc is_register {cell} {
-  return [string match {*DFFH*} [[$cell getMaster] getName]]
+  return [regexp {^(SDFH|DFFH)} [[$cell getMaster] getName]]
 }
 
 # The register behind a net, through buffers

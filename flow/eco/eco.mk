@@ -110,3 +110,30 @@ slc_top_b-signoff: slc_top_b-final
 	signoff run signoff/slc_top_b.toml --out build/signoff/slc_top_b -j $(NUM_CORES)
 
 revision_b: slc_slice_b-views slc_top_b-views
+
+# The targets that the command does not measure, on revision B. The change
+# comes after routing, so the placed databases, and with them the floorplan
+# check, are revision A's.
+checks_b:
+	$(PYTHON) scripts/count_vt.py $(SLICE_B)/final.v
+	$(PYTHON) scripts/count_vt.py $(TOP_B)/final.v
+	$(PYTHON) scripts/check_ir_split.py --slice build/signoff/slc_slice_b/report.json --top build/signoff/slc_top_b/report.json
+	@mkdir -p $(SLICE_B)/report/clock
+	for corner in slow typical fast; do \
+	  ODB=$(SLICE_B)/final.odb SPEF=$(SLICE_B)/final.spef SDC=constraints/slc_slice.func.sdc CORNER=$$corner \
+	    OUT=$(SLICE_B)/report/clock/$$corner.rpt openroad -no_init -exit scripts/clock_report.tcl \
+	    > $(SLICE_B)/report/clock/$$corner.log 2>&1 || exit 1; \
+	  tail -n 12 $(SLICE_B)/report/clock/$$corner.rpt | grep -E '^registers|^clock-pin'; \
+	done
+	SLC_DESIGN=$(ECO)/design.json scripts/fourstate.sh
+	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_B)/final.v --out build/scan/slc_slice_b --jobs $(NUM_CORES)
+	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_B)/final.v --top $(TOP_B)/final.v --out build/scan/slc_top_b --jobs $(NUM_CORES)
+	@mkdir -p $(TOP_B)/flat
+	status=0; \
+	for corner in slow fast; do \
+	  CORNER=$$corner REPORT_DIR=$(TOP_B)/flat TOP_NETLIST=$(TOP_B)/final.v SLICE_NETLIST=$(SLICE_B)/final.v \
+	    TOP_SPEF=$(TOP_B)/final.spef SLICE_SPEF=$(SLICE_B)/final.spef sta -no_init -exit scripts/flat_timing.tcl \
+	    > $(TOP_B)/flat/flat_$$corner.log 2>&1 || status=1; \
+	  tail -n 7 $(TOP_B)/flat/flat_$$corner.log; \
+	done; \
+	exit $$status

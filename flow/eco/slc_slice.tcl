@@ -123,7 +123,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 
   set register [add_register "no_promote\\\[$bit\\\]\$_DFF_P_" $best]
   connect $register D $net
-  lappend no_promote_qn [pin_net $register QN]
+
+  # The flop's QN alone gave 458 ps of slew at SS at the far pipe
+  set buffered [gate BUFx6f_ASAP7_75t_R "eco_no_promote_buffer$bit" $x $y [list A [pin_net $register QN]]]
+  lappend no_promote_qn $buffered
   puts "eco: no_promote\[$bit\] beside [$best getName], clock [[pin_net $best CLK] getName]"
 }
 
