@@ -51,7 +51,8 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | `model/` | Python reference model with its tests, and the Murphi models under `model/murphi/` |
 | `doc/` | the specification (`plan.rst`), ports and registers (`interface.rst`), review table, models, integration notes |
 | `constraints/` | SDC by level and mode (`func`, `shift`) |
-| `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for each level |
+| `flow/` | OpenROAD-flow-scripts configurations and Tcl hooks for each level; revision B's change scripts under `flow/eco/` |
+| `eco/` | the late no-promote change as patches to the frozen RTL, testbench and reference model |
 | `scripts/` | floorplan generators, floorplan and scan check, SLVT count, four-state simulation, flat timing |
 | `signoff/` | sign-off configurations, the specification's limits, and the pending list |
 | `runs/` | the run table, run records and layout pictures |
@@ -63,7 +64,7 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources (lock, design, bench, mutants) at both levels, the reset-gate proofs, the slice flow through placement with its scan shift, early sign-off of both levels, the floorplan and IR split checks with their failing cases |
+| `bash .ci/run` | the test command: sign-off of the sources (lock, design, bench, mutants) at both levels, revision B's sources with its bench and model tests, the reset-gate proofs, the slice flow through placement with its scan shift, early sign-off of both levels, the floorplan and IR split checks with their failing cases |
 | `make slc_slice-place`, `make slc_top-place` | synthesis, floorplan and placement of a level; each stage reruns when its inputs' content changes |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `python3 -m pytest model/` | the reference model's tests |
@@ -71,14 +72,18 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `make slc_slice-views` | the slice through clock tree, routing, its post-route ECO (`slc_slice-eco`) and GDS to its LEF, Liberty (one corner a session), netlist and SPEF |
 | `make slc_top-final` | the top on the slice's views through clock tree, routing, its post-route ECO (`slc_top-eco`) and GDS |
 | `make slc_slice-signoff`, `make slc_top-signoff` | the whole sign-off run of a level |
-| `make signoff` | both levels from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), then `make checks`; it fails at the end if either verdict is FAIL |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), the top's hand-off views, then `make checks` and `make checks_b`; it fails at the end if any verdict is FAIL |
+| `make revision_b` | revision B: `eco-sources` (the patches of `eco/` on a copy of the sources), the change written into revision A's synthesized netlists (`slc_slice_b-synth`, `slc_top_b-synth`) and onto its signed-off databases (`slc_slice_b-eco`, `slc_top_b-eco`), then the final stages and views |
+| `make slc_slice_b-signoff`, `make slc_top_b-signoff` | the whole sign-off run of a level of revision B (`signoff/slc_slice_b.toml`, `signoff/slc_top_b.toml`) |
+| `make slc_top-views`, `make slc_top_b-views` | the top's hand-off views of a revision: LEF, Liberty one corner a session, netlist, GDS, SPEF and both modes' SDC |
+| `make checks_b` | the targets of `make checks` on revision B's final netlists, databases and reports (the placed databases are revision A's) |
 | `make checks` | the targets that the sign-off command does not measure: floorplan and scan check of both placed levels, SLVT share, IR split, slice clock tree at each corner, four-state simulation, scan shift on the final netlists and flat timing |
 | `make slc_top-flat-timing` | flat timing of the top with each slice copy's netlist and extracted wires, one corner a session, with the clock skew across each slice's edge; fails on a negative worst slack at either corner |
 | `make slc_slice-clock` | insertion delay, skew by clock group and clock-pin slew of the routed slice at each corner |
 | `make scan-shift`, `make scan-shift-break` | scan shift through every chain of the final netlists, and the broken-chain case that must fail |
 | `make reset-gate` | proofs behind the slice's reset false path, with broken copies that must fail |
 | `scripts/check_ir_split.py` | the two levels' IR drops within their shares of 2% |
-| `scripts/signoff_figures.py` | writes `runs/signoff.csv` from both levels' sign-off reports |
+| `scripts/signoff_figures.py` | writes `runs/signoff.csv` from the sign-off reports of both levels and both revisions |
 
 Build results go to `build/`, which is not committed.
 
