@@ -4,7 +4,7 @@ Revision B: first runs of the no-promote change
 The change scripts (``flow/eco/slc_slice.tcl``, ``flow/eco/slc_top.tcl``) ran by
 hand, stage by stage, on copies of the signed-off databases of runs
 ``slc_slice_route_10`` and ``slc_top_route_10``, between commits 84e91c5 and
-07116a9. Each fault below stopped a stage or a check; the fix went into the
+07116a9, and then once by make on 07116a9. Each fault below stopped a stage or a check; the fix went into the
 scripts, and the make run of revision B (``runs/revision_b_1.rst``) repeats
 every stage from them.
 
@@ -50,8 +50,19 @@ The slice's whole sign-off run passed 28 checks and failed one::
         fail slew/func/SS: 16 pins over; worst eco_p1_select_low/B2 0.4578 ns (at most 0.32)
 
 Each ``no_promote`` register's QN (an SDFHx1) drove about 250 um of wire to
-the select cells of both pipes. A BUFx6f now follows each register, which
-brings the slice's change to 39 cells.
+the select cells of both pipes. A BUFx6f after each register was not enough:
+the make run that followed on commit 07116a9 (stopped after the slice's
+sign-off) read::
+
+   FAIL  electrical   7 of 13 items passed
+        fail slew/func/SS: 5 pins over; worst eco_p1_select_high/B2 0.4579 ns (at most 0.32)
+
+The wire, not the driver, sets that edge, as for the configuration nets of
+the top (``flow/scripts/slew_repeaters.tcl``). Each bit now has a chain of
+BUFx4 repeaters toward each select cell, one for every 60 um (two toward
+pipe 0, three toward pipe 1), which brings the slice's change to 59 cells.
+The same run's ``record`` check failed on ``eco_cells``, a figure that
+``runs/signoff.csv`` did not hold yet.
 
 Route guides through DEF
 ------------------------
@@ -84,7 +95,7 @@ rows and rules as revision A's (compared object by object).
      - 11 undecided
      - 7,109 of 7,109 proved
    * - Slice slew at SS
-     - 16 pins over, worst 457.8 ps
+     - 16 pins over, worst 457.8 ps (5 over with a BUFx6f)
      - run ``revision_b_1``
    * - Top detailed route
      - 325 violations after 29 iterations

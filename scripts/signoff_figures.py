@@ -15,6 +15,7 @@ FIGURES = [
     "cell_area_um2",
     "core_area_um2",
     "die_area_um2",
+    "eco_cells",
     "excepted_endpoints",
     "exceptions",
     "hold_slack_ns",

@@ -198,9 +198,43 @@ if {$::eco_netlist} {
   eco_write_netlist
   exit
 }
+source $::env(SLC_ROOT)/flow/eco/place_route.tcl
+
+# Repeaters toward the pipes
+# With a BUFx6f alone the select cells of the far pipe still saw 458 ps of
+# slew at SS, at the end of about 150 um of wire, so each bit gets a chain
+# toward each select cell with a BUFx4 for every 60 um, the spacing of the
+# post-route ECO's repeaters (flow/scripts/slew_repeaters.tcl). The select
+# cells' places are those that the legalization will start them from.
+set repeater_step [expr {60 * [$block getDbUnitsPerMicron]}]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set net [lindex $no_promote_qn $bit]
+  lassign [[driver $net] getLocation] source_x source_y
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach load $loads {
+    set cell [$load getInst]
+    lassign [eco_mean_position $cell] target_x target_y
+    set count [expr {(abs($target_x - $source_x) + abs($target_y - $source_y)) / $repeater_step}]
+    if {$count == 0} continue
+    set pin [[$load getMTerm] getName]
+    $load disconnect
+    set feed $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set x [expr {$source_x + ($target_x - $source_x) * $step / ($count + 1)}]
+      set y [expr {$source_y + ($target_y - $source_y) * $step / ($count + 1)}]
+      set feed [gate BUFx4_ASAP7_75t_R "eco_no_promote_repeater$bit\_[$cell getName]\_$step" $x $y [list A $feed]]
+    }
+    connect $cell $pin $feed
+    puts "eco: no_promote\[$bit\] to [$cell getName]/$pin through $count repeaters"
+  }
+}
 
 # Placement and routing of the new cells (flow/eco/place_route.tcl)
-source $::env(SLC_ROOT)/flow/eco/place_route.tcl
 eco_place_route 1
 
 # The timer does not see the new ports, so their constraints are added to the

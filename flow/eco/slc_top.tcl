@@ -50,7 +50,11 @@ for {set bit 0} {$bit < 4} {incr bit} {
     [list A1 $load A2 [pin_net $data QN] B1 $hold B2 $register_qn]]
   connect $register D $next
   lappend no_promote_n $register_qn
+
+  # The inverter stays beside the register and drives the slices' long wire;
+  # the slices' inputs carry no slew limit of their own.
   lappend no_promote [gate INVx6_ASAP7_75t_R "eco_no_promote$bit" $x $y [list A $register_qn]]
+  lappend ::eco_anchored "eco_no_promote$bit"
 }
 
 # Slice inputs
@@ -77,6 +81,7 @@ expect_master $mask_hold NAND2*
 lassign [$mask_copy getLocation] x y
 set capture [gate INVx1_ASAP7_75t_R eco_copy_capture $x $y [list A $capture_n]]
 set copy {}
+set copy_next {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set neighbour [inst "u_status_copy.copy_way_mask\\\[[expr {$bit + 1}]\\\]\$_DFFE_PP_"]
   set register [add_register "u_status_copy.copy_no_promote\\\[$bit\\\]\$_DFFE_PP_" $neighbour]
@@ -86,6 +91,7 @@ for {set bit 0} {$bit < 4} {incr bit} {
     [list A1 $capture A2 [lindex $no_promote $bit] B1 $capture_n B2 $register_qn]]
   connect $register D $next
   lappend copy $register_qn
+  lappend copy_next "eco_copy_no_promote_next$bit"
 }
 
 # Ring read of CTRL[11:8]
@@ -120,8 +126,32 @@ if {$::eco_netlist} {
   eco_write_netlist
   exit
 }
+source $::env(SLC_ROOT)/flow/eco/place_route.tcl
+
+# Repeaters toward the ring copy
+# The copy registers lie about 200 um north of CTRL[11:8], beside the way
+# mask copies, whose own feeds carry two buffers each. Each bit's feed to its
+# copy gets BUFx4 repeaters, one for every 70 um, from the inverter to the
+# copy's AOI22; the change order's 40 cells leave room for two a bit.
+set repeater_step [expr {70 * [$block getDbUnitsPerMicron]}]
+for {set bit 0} {$bit < 4} {incr bit} {
+  set net [lindex $no_promote $bit]
+  lassign [[driver $net] getLocation] source_x source_y
+  set cell [inst [lindex $copy_next $bit]]
+  lassign [eco_mean_position $cell] target_x target_y
+  set count [expr {(abs($target_x - $source_x) + abs($target_y - $source_y)) / $repeater_step}]
+  if {$count == 0} continue
+  [$cell findITerm A2] disconnect
+  set feed $net
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$source_x + ($target_x - $source_x) * $step / ($count + 1)}]
+    set y [expr {$source_y + ($target_y - $source_y) * $step / ($count + 1)}]
+    set feed [gate BUFx4_ASAP7_75t_R "eco_copy_repeater$bit\_$step" $x $y [list A $feed]]
+  }
+  connect $cell A2 $feed
+  puts "eco: no_promote\[$bit\] to its ring copy through $count repeaters"
+}
 
 # Placement and routing of the new cells (flow/eco/place_route.tcl)
-source $::env(SLC_ROOT)/flow/eco/place_route.tcl
 eco_place_route 0
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco.sdc
