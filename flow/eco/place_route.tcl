@@ -4,8 +4,7 @@
 
 # Each new cell starts at the mean of the pins it connects to, new cells and
 # supplies aside, and is legalized there. Registers start beside the register
-# whose clock leaf and chain they join, and the cells that a script lists in
-# ::eco_anchored keep the place it gave them.
+# whose clock leaf and chain they join.
 proc eco_mean_position {cell} {
   set sum_x 0
   set sum_y 0
@@ -48,11 +47,8 @@ proc eco_place_route {v1_rule} {
       $cell setPlacementStatus LOCKED
     }
   }
-  if {![info exists ::eco_anchored]} {
-    set ::eco_anchored {}
-  }
   foreach cell $::new_cells {
-    if {![string match SDFH* [[$cell getMaster] getName]] && [lsearch -exact $::eco_anchored [$cell getName]] < 0} {
+    if {![string match SDFH* [[$cell getMaster] getName]]} {
       $cell setLocation {*}[eco_mean_position $cell]
     }
   }

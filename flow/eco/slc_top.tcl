@@ -128,6 +128,15 @@ if {$::eco_netlist} {
 }
 source $::env(SLC_ROOT)/flow/eco/place_route.tcl
 
+# Cells listed in ::eco_anchored start where this script put them
+rename eco_mean_position eco_pin_mean
+proc eco_mean_position {cell} {
+  if {[lsearch -exact $::eco_anchored [$cell getName]] >= 0} {
+    return [$cell getLocation]
+  }
+  return [eco_pin_mean $cell]
+}
+
 # Repeaters toward the ring copy
 # The copy registers lie about 200 um north of CTRL[11:8], beside the way
 # mask copies, whose own feeds carry two buffers each. Each bit's feed to its
