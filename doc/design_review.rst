@@ -81,7 +81,7 @@ The plan was reviewed against the requirements in independent passes that had no
    * - DR-14
      - The late no-promote change needs four ring bits, a crossing and core copies, about 35 to 40 cells at the top, against a limit of 40.
      - minor
-     - Put the bits into CTRL, which already crosses. The spare gates and reserved pin slot first planned in each slice were not built: the change is placed and routed incrementally, on free sites beside the PLRU logic and on free pin positions of the west edge. Built as revision B with 59 cells in each slice and 31 at the top.
+     - Put the bits into CTRL, which already crosses. The spare gates and reserved pin slot first planned in each slice were not built: the change is placed and routed incrementally, on free sites beside the PLRU logic and on free pin positions of the west edge. Built as revision B with 59 cells in each slice and 39 at the top.
      - Revision B's sign-off runs (``eco_cells`` goal at 300 and 40, ``[frozen]`` placement); ``+test=ring``, ``+test=same_set`` and ``+test=random`` of revision B's bench
    * - RV2-1
      - A write of sector 0 is followed by a read of both sectors. With only one hit bit the data arrays either return a sector that was never filled or refetch both and overwrite the only copy of dirty sector 0.

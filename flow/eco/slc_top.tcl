@@ -33,8 +33,8 @@ if {[llength $load_terms] != 2} {
 }
 lassign [$enable getLocation] x y
 set load_no_reset [gate NAND2x1_ASAP7_75t_R eco_ctrl_load_n $x $y [list A [lindex $load_terms 0] B [lindex $load_terms 1]]]
-set load [gate NAND3x1_ASAP7_75t_R eco_ctrl_write_n $x $y [list A [lindex $load_terms 0] B [lindex $load_terms 1] C $run]]
-set hold [gate NAND2x1_ASAP7_75t_R eco_ctrl_hold_n $x $y [list A $run B $load_no_reset]]
+set load [gate NAND3x2_ASAP7_75t_R eco_ctrl_write_n $x $y [list A [lindex $load_terms 0] B [lindex $load_terms 1] C $run]]
+set hold [gate NAND2x2_ASAP7_75t_R eco_ctrl_hold_n $x $y [list A $run B $load_no_reset]]
 
 # CTRL[11:8] in the core
 # Next state run & (load ? data : no_promote), as OAI22 of the inverted
@@ -51,9 +51,9 @@ for {set bit 0} {$bit < 4} {incr bit} {
   connect $register D $next
   lappend no_promote_n $register_qn
 
-  # The inverter stays beside the register and drives the slices' long wire;
-  # the slices' inputs carry no slew limit of their own.
-  lappend no_promote [gate INVx6_ASAP7_75t_R "eco_no_promote$bit" $x $y [list A $register_qn]]
+  # The inverter stays beside the register and drives the slices' 500 um of
+  # wire alone; an INVx6 there read 354 ps at its own output at SS.
+  lappend no_promote [gate INVx13_ASAP7_75t_R "eco_no_promote$bit" $x $y [list A $register_qn]]
   lappend ::eco_anchored "eco_no_promote$bit"
 }
 
@@ -69,9 +69,12 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 }
 
 # Ring copy
-# The copy registers are held inverted, QN being the copy, so that the read
-# below needs no inverter. The capture term is that of the way mask copy:
-# its next state is OA21(way_mask, capture_n, NAND2(QN, capture_n)).
+# Next state capture ? no_promote : copy, as AOI22 of the capture terms with
+# the CTRL register's QN and the copy's own QN. The capture term is that of
+# the way mask copy, whose next state is OA21(way_mask, capture_n,
+# NAND2(QN, capture_n)). The copies lie about 200 um north of CTRL, so each
+# feed has a repeater a third of the way, which keeps the CTRL register's QN
+# wire short; hung on the slices' long wire they would see 648 ps edges.
 set mask_copy [inst {u_status_copy.copy_way_mask\[0\]$_DFFE_PP_}]
 set mask_next [driver [pin_net $mask_copy D]]
 expect_master $mask_next OA21*
@@ -80,7 +83,7 @@ set mask_hold [driver [pin_net $mask_next B]]
 expect_master $mask_hold NAND2*
 lassign [$mask_copy getLocation] x y
 set capture [gate INVx1_ASAP7_75t_R eco_copy_capture $x $y [list A $capture_n]]
-set copy {}
+set copy_n {}
 set copy_next {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set neighbour [inst "u_status_copy.copy_way_mask\\\[[expr {$bit + 1}]\\\]\$_DFFE_PP_"]
@@ -88,15 +91,16 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set register_qn [pin_net $register QN]
   lassign [$neighbour getLocation] x y
   set next [gate AOI22x1_ASAP7_75t_R "eco_copy_no_promote_next$bit" $x $y \
-    [list A1 $capture A2 [lindex $no_promote $bit] B1 $capture_n B2 $register_qn]]
+    [list A1 $capture A2 [lindex $no_promote_n $bit] B1 $capture_n B2 $register_qn]]
   connect $register D $next
-  lappend copy $register_qn
+  lappend copy_n $register_qn
   lappend copy_next "eco_copy_no_promote_next$bit"
 }
 
 # Ring read of CTRL[11:8]
 # ring_out_data's next state is AO21(ring_in_data, pass, read_word & !pass);
-# the read of CTRL adds copy & !pass & (index == 0) to it.
+# the read of CTRL ORs in copy & !pass & (index == 0), as a NOR2 of the
+# copy's QN with the inverted read term.
 set out8 [inst {u_ring_node.ring_out_data\[8\]$_DFF_P_}]
 set out_next [driver [pin_net $out8 D]]
 expect_master $out_next AO21*
@@ -110,14 +114,14 @@ set index_low [gate OR4x1_ASAP7_75t_R eco_ctrl_index_low $x $y \
   [list A [lindex $index 0] B [lindex $index 1] C [lindex $index 2] D [lindex $index 3]]]
 set index_high [gate OR4x1_ASAP7_75t_R eco_ctrl_index_high $x $y \
   [list A [lindex $index 4] B [lindex $index 5] C [lindex $index 6] D [lindex $index 7]]]
-set read_ctrl [gate NOR3x1_ASAP7_75t_R eco_ctrl_read $x $y [list A $pass B $index_low C $index_high]]
+set read_ctrl_n [gate OR3x1_ASAP7_75t_R eco_ctrl_read_n $x $y [list A $pass B $index_low C $index_high]]
 for {set bit 0} {$bit < 4} {incr bit} {
   set out [inst "u_ring_node.ring_out_data\\\[[expr {$bit + 8}]\\\]\$_DFF_P_"]
   set old_next [pin_net $out D]
   [$out findITerm D] disconnect
   lassign [$out getLocation] x y
-  set next [gate AO21x1_ASAP7_75t_R "eco_ring_out_data$bit" $x $y \
-    [list A1 $read_ctrl A2 [lindex $copy $bit] B $old_next]]
+  set read_bit [gate NOR2x1_ASAP7_75t_R "eco_ring_read$bit" $x $y [list A $read_ctrl_n B [lindex $copy_n $bit]]]
+  set next [gate OR2x2_ASAP7_75t_R "eco_ring_out_data$bit" $x $y [list A $old_next B $read_bit]]
   connect $out D $next
 }
 
@@ -137,28 +141,18 @@ proc eco_mean_position {cell} {
   return [eco_pin_mean $cell]
 }
 
-# Repeaters toward the ring copy
-# The copy registers lie about 200 um north of CTRL[11:8], beside the way
-# mask copies, whose own feeds carry two buffers each. Each bit's feed to its
-# copy gets BUFx4 repeaters, one for every 70 um, from the inverter to the
-# copy's AOI22; the change order's 40 cells leave room for two a bit.
-set repeater_step [expr {70 * [$block getDbUnitsPerMicron]}]
+# Repeater toward the ring copy, a third of the way from CTRL[11:8]
 for {set bit 0} {$bit < 4} {incr bit} {
-  set net [lindex $no_promote $bit]
+  set net [lindex $no_promote_n $bit]
   lassign [[driver $net] getLocation] source_x source_y
   set cell [inst [lindex $copy_next $bit]]
-  lassign [eco_mean_position $cell] target_x target_y
-  set count [expr {(abs($target_x - $source_x) + abs($target_y - $source_y)) / $repeater_step}]
-  if {$count == 0} continue
   [$cell findITerm A2] disconnect
-  set feed $net
-  for {set step 1} {$step <= $count} {incr step} {
-    set x [expr {$source_x + ($target_x - $source_x) * $step / ($count + 1)}]
-    set y [expr {$source_y + ($target_y - $source_y) * $step / ($count + 1)}]
-    set feed [gate BUFx4_ASAP7_75t_R "eco_copy_repeater$bit\_$step" $x $y [list A $feed]]
-  }
-  connect $cell A2 $feed
-  puts "eco: no_promote\[$bit\] to its ring copy through $count repeaters"
+  lassign [eco_mean_position $cell] target_x target_y
+  set x [expr {$source_x + ($target_x - $source_x) / 3}]
+  set y [expr {$source_y + ($target_y - $source_y) / 3}]
+  connect $cell A2 [gate BUFx12f_ASAP7_75t_R "eco_copy_repeater$bit" $x $y [list A $net]]
+  lappend ::eco_anchored "eco_copy_repeater$bit"
+  puts "eco: no_promote\[$bit\] to its ring copy through a repeater at ($x, $y)"
 }
 
 # Placement and routing of the new cells (flow/eco/place_route.tcl)
