@@ -45,6 +45,12 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set data [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"]
   set register [add_register "u_config.no_promote\\\[$bit\\\]\$_SDFFE_PN0P_" $data]
   set register_qn [pin_net $register QN]
+
+  # The QN drives the slices' inverter, the copy's repeater and the chain;
+  # from an SDFHx1 it read 372 ps at SS in run slc_top_b_1.
+  if {!$::eco_netlist} {
+    $register swapMaster [master [string map {SDFHx1_ SDFHx4_} [[$register getMaster] getName]]]
+  }
   lassign [$data getLocation] x y
   set next [gate OAI22x1_ASAP7_75t_R "eco_no_promote_next$bit" $x $y \
     [list A1 $load A2 [pin_net $data QN] B1 $hold B2 $register_qn]]

@@ -8,6 +8,14 @@ The picture is the routed top after its post-route ECO (run `slc_top_route_8c`, 
 
 ## Status
 
+Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
+
+Revision B keeps revision A's RTL, scripts and databases as they are. Its RTL and testbench changes are patches in `eco/` (`no_promote_rtl.patch`, `no_promote_tb.patch`), which `make eco-sources` applies to a copy of the sources. The change itself is a script for each level (`flow/eco/slc_slice.tcl`, `flow/eco/slc_top.tcl`) that writes the new cells by hand, once into revision A's synthesized netlist, which becomes the reference of the equivalence check, and once onto revision A's signed-off database, where only the new cells are placed and only their nets are routed (`doc/plan.rst`, Late change). The slice gains 59 cells and the top 39, against the change order's 300 and 40, and no cell of revision A moves. Revision B's sign-off configurations are `signoff/slc_slice_b.toml` and `signoff/slc_top_b.toml`, with the same limits, a `[frozen]` table and the cell bound as a goal.
+
+{TOPSTATE}
+
+### Revision A
+
 Both levels are signed off. `make -j2 signoff NUM_CORES=8` ran from an empty build folder in one command on commit 99b340d (runs `slc_slice_route_10` and `slc_top_route_10`, 287 minutes, status 0, `runs/slc_top_route_10.rst`). Every stage of both levels ran once, from synthesis to GDS, both whole sign-off runs ended **SIGNOFF PASS** (27 checks for the slice, 29 for the top), and every script of `make checks` passed, flat timing across both levels among them. The checkout moved to commit 64d7fef while the slice was being routed; that commit changes the testbench, the reference model, documents and the pending list, none of which is an input of a flow stage, so the sign-off runs used its testbench. The results repeat the earlier runs exactly: the slice's netlist, DEF, LEF and Liberty views have the same MD5 sums as run `slc_slice_route_8`'s, and the top's final netlist and DEF the same as run `slc_top_route_8c`'s, the fourth ECO round that first met setup on the database of run `slc_top_route_8` (`runs/slc_top_route_8.rst`). The ECO stage now runs that round by its own loop, with 20 ps of setup margin and no pin swap, because a fourth round with a pin swap read -5.17 ps (run `slc_top_route_8b`). The commits after 64d7fef change only documents, run records and the wording of a pending row. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME on commit 64d7fef (17 steps passed, none failed, 23 minutes beside the sign-off run) and on commit 794e53f (17 passed, none failed, 25.5 minutes on an idle machine, every flow step of it 10 to 30% slower than in the run before; the README alone changed after it). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
 Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py` from the reports of run 10, byte for byte the same as from runs `slc_slice_route_8` and `slc_top_route_8c`), with the run records `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
@@ -41,6 +49,24 @@ Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `s
 | RTL lines and branches covered | 90%, 90% | 99.7%, 99.0% (top); 100%, 100% (slice) | the same sign-off runs |
 
 Every path through an SRAM macro rests on the kit's typical-only macro models, so those figures are estimates. The top's sign-off run read the slice views of run `slc_slice_route_10`, written one corner a session.
+
+### Revision B
+
+| Target | Specification | Measured | Run, commit |
+|---|---|---|---|
+| Cells added or moved, `slc_slice` | at most 300 | 59 added, none moved, removed or resized | `slc_slice_b_1`, eb54fac |
+| Cells added or moved, `slc_top` | at most 40 | {TOP_CELLS} | `slc_top_b_1`, {TOP_COMMIT} |
+| Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | revision B's bench in the sign-off of `slc_slice_b_1` |
+| Request to result, no contention | at most 10 cycles | 9 | the same |
+| Lookups per cycle, uniform random (no bar) | | 3.955 (seed 1, bits changed during the run) | the same |
+| Setup at SS, `slc_slice` | WNS at least 0 | +6.9 ps | `slc_slice_b_1`, eb54fac |
+| Hold, `slc_slice` (worst corner) | at least 0 | +8.1 ps (FF) | `slc_slice_b_1`, eb54fac |
+| Slew, `slc_slice` | at most 320 ps | 0 pins over, worst 292.6 ps (SS) | `slc_slice_b_1`, eb54fac |
+| Static IR drop inside `slc_slice` | at most 1% | 0.72% (VDD), 0.81% (VSS) | `slc_slice_b_1`, eb54fac |
+| DRC and LVS, `slc_slice` | clean | clean; LVS passes | `slc_slice_b_1`, eb54fac |
+| Equivalence, `slc_slice` | proved | 7,109 of 7,109 registers against revision A's synthesis with the change; against the patched RTL, 273 of 23,075 points rest on random runs | `slc_slice_b_1`, eb54fac |
+| Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 100%, 100% (slice) | `slc_slice_b_1`, eb54fac |
+{TOP_ROWS}
 
 ## Layout of the repository
 
@@ -98,5 +124,7 @@ Open (the routability item is also a row of `signoff/pending`):
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` holds 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation (`runs/pictures/slc_top_route_8c_congestion.png`).
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
-- The late no-promote change is not built yet. The plan first kept spare gates and a reserved pin slot in each slice for it, and neither was built; the change is now planned as an incremental placement and routing on free sites and free pin positions of the slice's west edge (`doc/plan.rst`, Late change).
+- `make signoff` has not yet run from an empty build folder with revision B in it. Revision B was built by make in a copy of run 10's build folder, whose revision A stages were all up to date, and its sign-off runs were started by hand with `--record`, since a first run of a design name has no figures to compare with (`runs/revision_b_1.rst`).
+- Revision B's bench accepts either value of a no-promote bit for every lookup accepted before the read-back that follows a CTRL write, also for results that left before the ring answered the write, which the specification says must use the old bit; way mask writes are checked the same way. Its two random runs draw the same no-promote values. Of the no-promote cases of `+test=same_set`, mutants were shown to fail only the first; the others are sensitive by construction, since a promote turns the tree away from the promoted way, but no mutant aimed at distances 2 and 3 was tried.
+- The slices' new inputs `cfg_no_promote`, like the other configuration inputs, carry no slew limit in the slice views; at the top each bit's INVx13 drives about 500 um of wire to the four slices.
 - The top routes without the router's 30 nm V1 spacing, because its M1-to-M2 rail via arrays have 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations (`runs/slc_top_route_6.rst`). The deck finds no V1 marker of the top's own.
