@@ -71,3 +71,6 @@ slc_top_route_8c,slc_top,final,2006504,21.9,0.0,5.0,0,0,4144.8,34150,fourth ECO 
 slc_top_route_9,slc_top,final,9fd4285,21.9,0.0,5.0,0,0,4144.8,34150,make -j2 signoff NUM_CORES=8 on commit 9fd4285 in a copy of run 8's build folder: only the top's ECO stage reran (rounds 1 to 3 as run 8, round 4 met +21.88/+5.03), final netlist identical to slc_top_route_8c; both levels SIGNOFF PASS; every script of make checks passes; the command ended with status 0
 slc_slice_route_10,slc_slice,final,99b340d,9.4,0.0,8.1,0,0,6569.9,44403,make -j2 signoff NUM_CORES=8 from an empty build folder in one command; global route wrote a database with another SHA-1 than run 8 (same repair lines); final netlist DEF LEF and Liberty identical to slc_slice_route_8 (MD5); SIGNOFF PASS (27 checks)
 slc_top_route_10,slc_top,final,99b340d,21.9,0.0,5.0,0,0,4144.8,34150,the same make (287 min; checkout at 64d7fef for the sign-off runs: bench and documents only); databases up to routing identical to slc_top_route_8; ECO loop ran four rounds to the database of slc_top_route_9 (MD5); SIGNOFF PASS (29 checks); every script of make checks passes; status 0
+slc_slice_b_1,slc_slice,final,eb54fac,6.9,0.0,8.1,0,0,6576.5,44462,revision B: the no-promote change (59 cells added; none moved) on the database of slc_slice_route_10 by make; SIGNOFF PASS (29 checks; run with --record)
+slc_top_b_1,slc_top,final,3231948,21.0,0.0,5.0,0,0,4152.4,34189,revision B top (39 cells added; none moved) on slc_top_route_10 relinked to slc_slice_b_1's abstract; 29 checks pass; electrical fails: 5 pins on the QN net of u_config.no_promote[0] over 320 ps at SS (worst 377.7 ps)
+slc_top_b_2,slc_top,final,3801f30,21.0,0.0,5.0,0,0,4152.7,34189,the same with SDFHx4 CTRL[11:8] registers; SIGNOFF PASS (30 checks; run with --record); levels reads slc_slice_b_1

@@ -12,13 +12,13 @@ Two revisions are built. Revision A is the frozen design. Revision B is revision
 
 Revision B keeps revision A's RTL, scripts and databases as they are. Its RTL and testbench changes are patches in `eco/` (`no_promote_rtl.patch`, `no_promote_tb.patch`), which `make eco-sources` applies to a copy of the sources. The change itself is a script for each level (`flow/eco/slc_slice.tcl`, `flow/eco/slc_top.tcl`) that writes the new cells by hand, once into revision A's synthesized netlist, which becomes the reference of the equivalence check, and once onto revision A's signed-off database, where only the new cells are placed and only their nets are routed (`doc/plan.rst`, Late change). The slice gains 59 cells and the top 39, against the change order's 300 and 40, and no cell of revision A moves. Revision B's sign-off configurations are `signoff/slc_slice_b.toml` and `signoff/slc_top_b.toml`, with the same limits, a `[frozen]` table and the cell bound as a goal.
 
-{TOPSTATE}
+Both levels of revision B are signed off. Its stages ran by make in a copy of run 10's build folder, whose revision A stages were all up to date, and each level's whole sign-off run, started by hand with `--record` as the first run of its name, ended **SIGNOFF PASS**: `slc_slice-b` with 29 checks (run `slc_slice_b_1`, slice change of commit eb54fac) and `slc_top-b` with 30 (run `slc_top_b_2`, commit 3801f30), the top's `levels` check reading the slice's run. Among them are the bench with its no-promote tests (`+test=ring`, `+test=same_set`, `+test=random`), mutants and coverage on the patched sources, equivalence with the reference netlists, the RTL comparison with the patched RTL, and `[frozen]` (no cell of revision A moved, no pin of the top changed). The runs that failed on the way are in `runs/revision_b_trial.rst` and `runs/revision_b_1.rst`: nets named like cells, a resynthesis that left 11 registers undecided, slow edges on the new wires of both levels, route guides lost through DEF, and ring copies held inverted, which the RTL comparison rejected. The results of `make checks_b` are given below the table.
 
 ### Revision A
 
 Both levels are signed off. `make -j2 signoff NUM_CORES=8` ran from an empty build folder in one command on commit 99b340d (runs `slc_slice_route_10` and `slc_top_route_10`, 287 minutes, status 0, `runs/slc_top_route_10.rst`). Every stage of both levels ran once, from synthesis to GDS, both whole sign-off runs ended **SIGNOFF PASS** (27 checks for the slice, 29 for the top), and every script of `make checks` passed, flat timing across both levels among them. The checkout moved to commit 64d7fef while the slice was being routed; that commit changes the testbench, the reference model, documents and the pending list, none of which is an input of a flow stage, so the sign-off runs used its testbench. The results repeat the earlier runs exactly: the slice's netlist, DEF, LEF and Liberty views have the same MD5 sums as run `slc_slice_route_8`'s, and the top's final netlist and DEF the same as run `slc_top_route_8c`'s, the fourth ECO round that first met setup on the database of run `slc_top_route_8` (`runs/slc_top_route_8.rst`). The ECO stage now runs that round by its own loop, with 20 ps of setup margin and no pin swap, because a fourth round with a pin swap read -5.17 ps (run `slc_top_route_8b`). The commits after 64d7fef change only documents, run records and the wording of a pending row. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME on commit 64d7fef (17 steps passed, none failed, 23 minutes beside the sign-off run) and on commit 794e53f (17 passed, none failed, 25.5 minutes on an idle machine, every flow step of it 10 to 30% slower than in the run before; the README alone changed after it). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
-Each level's whole sign-off run is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py` from the reports of run 10, byte for byte the same as from runs `slc_slice_route_8` and `slc_top_route_8c`), with the run records `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
+Each level's whole sign-off run of both revisions is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py` from the reports of runs 10, `slc_slice_b_1` and `slc_top_b_2`; for revision A byte for byte the same as from runs `slc_slice_route_8` and `slc_top_route_8c`), with the run records `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -55,7 +55,7 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells added or moved, `slc_slice` | at most 300 | 59 added, none moved, removed or resized | `slc_slice_b_1`, eb54fac |
-| Cells added or moved, `slc_top` | at most 40 | {TOP_CELLS} | `slc_top_b_1`, {TOP_COMMIT} |
+| Cells added or moved, `slc_top` | at most 40 | 39 added, none moved, removed or resized | `slc_top_b_2`, 3801f30 |
 | Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | revision B's bench in the sign-off of `slc_slice_b_1` |
 | Request to result, no contention | at most 10 cycles | 9 | the same |
 | Lookups per cycle, uniform random (no bar) | | 3.955 (seed 1, bits changed during the run) | the same |
@@ -66,7 +66,19 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | DRC and LVS, `slc_slice` | clean | clean; LVS passes | `slc_slice_b_1`, eb54fac |
 | Equivalence, `slc_slice` | proved | 7,109 of 7,109 registers against revision A's synthesis with the change; against the patched RTL, 273 of 23,075 points rest on random runs | `slc_slice_b_1`, eb54fac |
 | Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 100%, 100% (slice) | `slc_slice_b_1`, eb54fac |
-{TOP_ROWS}
+| Setup at SS, `slc_top` | WNS at least 0 | +21.0 ps | `slc_top_b_2`, 3801f30 |
+| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.5 ps (TT), +27.0 ps (SS) | `slc_top_b_2`, 3801f30 |
+| Shift mode, `slc_top`: setup and hold | at least 0 | +105.6 ps (SS), +5.0 ps (FF) | `slc_top_b_2`, 3801f30 |
+| Slew at SS, `slc_top` | at most 320 ps | 0 pins over, worst 308.1 ps (5 over, worst 377.7 ps, in run `slc_top_b_1`) | `slc_top_b_2`, 3801f30 |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.9 ps | `slc_top_b_2`, 3801f30 |
+| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_b_2`, 3801f30 |
+| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_b_2`, 3801f30 |
+| Equivalence, `slc_top` | proved | against revision A's synthesis with the change; against the patched RTL, 75 of 14,921 points rest on random runs | `slc_top_b_2`, 3801f30 |
+| Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 99.7%, 99.0% (top) | `slc_top_b_2`, 3801f30 |
+
+The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`). Paths through the SRAM macros are estimates here too.
+
+{CHECKS_B}
 
 ## Layout of the repository
 
@@ -115,7 +127,7 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_10`). The check scripts of `make checks` pass in run 10: flat timing, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
+Closed at this commit: revision B at both levels (its patches, change scripts, reference netlists, bench and model changes, both whole sign-off runs ending SIGNOFF PASS, and the top's hand-off views of both revisions), the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it now gives repeaters to every slow net, also those with brackets in their names, which the repeater step had passed over; the top's electrical check passes, and so does its whole sign-off run (run `slc_top_route_10`). The check scripts of `make checks` pass in run 10: flat timing, the floorplan check of both placed levels, the SLVT share (17.0% in the slice, none at the top), the IR split (0.81% and 0.90%, 1.71% together, within 2%), the slice's clock tree at each corner, the four-state simulation and the scan shift through every chain of both final netlists.
 
 Open (the routability item is also a row of `signoff/pending`):
 
