@@ -149,5 +149,5 @@ The no-promote change (revision B) adds one ring-programmed bit per cache partit
 * Each slice gets one new 4-bit input, ``cfg_no_promote``, from the top, on free M4 positions among the configuration pins of its west edge.
 * When ``no_promote[p]`` is 1, a lookup of partition p that matches a line leaves the PLRU state unchanged, and a line it allocates is not promoted (the PLRU state of the set is left as it was). Everything else, including the victim choice, is unchanged.
 * With every bit at 0 each port behaves cycle for cycle as in the frozen revision. No top-level port is added or changed.
-* The change adds 59 cells to each slice and 39 to the top, against the change order's 300 and 40, and moves none. Its new flops join existing clock leaves and scan chains: each slice chain grows by two flops, and the top's chains that hold the new registers by four flops each.
+* The change adds 59 cells to each slice and 39 to the top, against the change order's 300 and 40, and moves none. Its new flops join existing clock leaves and scan chains: each slice chain grows by two flops (3,554 and 3,555), the top's part of core chain 1 by three and of core chain 3 by one, and the ring chain by four (479).
 * ``cfg_no_promote[3:0]`` lies on M4 at the slice's west edge, on the four positions above ``cfg_way_mask[63]`` at the same 0.096 um pitch.

@@ -78,7 +78,7 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 
 The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`). Paths through the SRAM macros are estimates here too.
 
-{CHECKS_B}
+`make checks_b` passed on the databases, netlists and reports of runs `slc_slice_b_1` and `slc_top_b_2` (status 0): SLVT share 17.0% of the slice's 44,462 cells and none of the top's 34,189, IR split 0.81% and 0.90% (1.71% together, within 2%), the slice's clock tree at each corner (insertion mean 409.5 ps at SS, spread 86.5 ps, worst clock-pin slew 53.8 ps), the four-state simulation on the patched RTL, the scan shift through every chain of both final netlists (the slice's chains 3,554 and 3,555 flops, the top's ring chain 479), and flat timing across both levels (setup +7.0 ps at SS, hold +5.0 ps at FF). The floorplan check was not repeated, since revision B keeps revision A's placed databases.
 
 ## Layout of the repository
 
