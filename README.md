@@ -16,7 +16,7 @@ Both levels of revision B are signed off. Its stages ran by make in a copy of ru
 
 ### Revision A
 
-Both levels are signed off. `make -j2 signoff NUM_CORES=8` ran from an empty build folder in one command on commit 99b340d (runs `slc_slice_route_10` and `slc_top_route_10`, 287 minutes, status 0, `runs/slc_top_route_10.rst`). Every stage of both levels ran once, from synthesis to GDS, both whole sign-off runs ended **SIGNOFF PASS** (27 checks for the slice, 29 for the top), and every script of `make checks` passed, flat timing across both levels among them. The checkout moved to commit 64d7fef while the slice was being routed; that commit changes the testbench, the reference model, documents and the pending list, none of which is an input of a flow stage, so the sign-off runs used its testbench. The results repeat the earlier runs exactly: the slice's netlist, DEF, LEF and Liberty views have the same MD5 sums as run `slc_slice_route_8`'s, and the top's final netlist and DEF the same as run `slc_top_route_8c`'s, the fourth ECO round that first met setup on the database of run `slc_top_route_8` (`runs/slc_top_route_8.rst`). The ECO stage now runs that round by its own loop, with 20 ps of setup margin and no pin swap, because a fourth round with a pin swap read -5.17 ps (run `slc_top_route_8b`). The commits after 64d7fef change only documents, run records and the wording of a pending row. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME on commit 64d7fef (17 steps passed, none failed, 23 minutes beside the sign-off run) and on commit 794e53f (17 passed, none failed, 25.5 minutes on an idle machine, every flow step of it 10 to 30% slower than in the run before; the README alone changed after it). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
+Both levels are signed off. `make -j2 signoff NUM_CORES=8` ran from an empty build folder in one command on commit 99b340d (runs `slc_slice_route_10` and `slc_top_route_10`, 287 minutes, status 0, `runs/slc_top_route_10.rst`). Every stage of both levels ran once, from synthesis to GDS, both whole sign-off runs ended **SIGNOFF PASS** (27 checks for the slice, 29 for the top), and every script of `make checks` passed, flat timing across both levels among them. The checkout moved to commit 64d7fef while the slice was being routed; that commit changes the testbench, the reference model, documents and the pending list, none of which is an input of a flow stage, so the sign-off runs used its testbench. The results repeat the earlier runs exactly: the slice's netlist, DEF, LEF and Liberty views have the same MD5 sums as run `slc_slice_route_8`'s, and the top's final netlist and DEF the same as run `slc_top_route_8c`'s, the fourth ECO round that first met setup on the database of run `slc_top_route_8` (`runs/slc_top_route_8.rst`). The ECO stage now runs that round by its own loop, with 20 ps of setup margin and no pin swap, because a fourth round with a pin swap read -5.17 ps (run `slc_top_route_8b`). The commits after 64d7fef change only documents, run records and the wording of a pending row. Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run`, which now also builds revision B's sources and runs its bench and model tests, passed with an empty HOME on commit a2ac101 (20 steps passed, none failed, 20.5 minutes; the commit after it changes only the README and the integration notes) and before that on commit 64d7fef (17 steps passed, none failed, 23 minutes beside the sign-off run) and on commit 794e53f (17 passed, none failed, 25.5 minutes on an idle machine, every flow step of it 10 to 30% slower than in the run before; the README alone changed after it). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`).
 
 Each level's whole sign-off run of both revisions is recorded in `runs/signoff.csv` (written by `scripts/signoff_figures.py` from the reports of runs 10, `slc_slice_b_1` and `slc_top_b_2`; for revision A byte for byte the same as from runs `slc_slice_route_8` and `slc_top_route_8c`), with the run records `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst`.
 
