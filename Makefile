@@ -119,18 +119,23 @@ SLICE_VIEWS := $(SLICE)/views
 # views carry as each such pin's max_transition. At 236 ps the first of the
 # slice's own cells behind its pins reaches its 320 ps limit.
 SLICE_INPUT_SLEW_PS := 220
+# The load beyond its own pin that a slice output may see, in fF, as the
+# slice's SDC assumes (set_load); the views carry it as each output pin's
+# max_capacitance. Some output buffers sit 130 um inside the slice, so a
+# larger load at the top slows the edge at the far end past the Liberty limit.
+SLICE_OUTPUT_LOAD_FF := 5
 slc_slice-views: slc_slice-final
 	@mkdir -p $(SLICE_VIEWS)
 	sed '/^set_driving_cell/d' constraints/slc_slice.func.sdc > $(SLICE)/views.sdc
 	SLC_VIEWS_SDC=$(abspath $(SLICE)/views.sdc) $(STAGE) --name $@ --stamp $(SLICE)/views.hash \
-	  --setting "input_slew=$(SLICE_INPUT_SLEW_PS)" \
+	  --setting "input_slew=$(SLICE_INPUT_SLEW_PS)" --setting "output_load=$(SLICE_OUTPUT_LOAD_FF)" \
 	  $(addprefix --output ,$(addprefix $(SLICE_VIEWS)/slc_slice,.lef _slow.lib _fast.lib _typical.lib .gds .v)) \
 	  $(addprefix --input ,$(SLICE)/final.odb $(SLICE)/final.spef $(SLICE)/final.gds $(SLICE)/final.v \
 	    $(SLICE)/views.sdc $(SLICE_CONFIG) $(FLOW_COMMON) flow/scripts/write_views.tcl \
 	    scripts/view_pin_limits.py) \
 	  --input-section flow/common/orfs.sh:views \
 	  -- sh -c 'flow/common/orfs.sh slc_slice views && \
-	    $(PYTHON) scripts/view_pin_limits.py --limit $(SLICE_INPUT_SLEW_PS) $(addprefix $(SLICE_VIEWS)/slc_slice,_slow.lib _typical.lib _fast.lib)'
+	    $(PYTHON) scripts/view_pin_limits.py --limit $(SLICE_INPUT_SLEW_PS) --output-load $(SLICE_OUTPUT_LOAD_FF) $(addprefix $(SLICE_VIEWS)/slc_slice,_slow.lib _typical.lib _fast.lib)'
 	$(MAKE) --no-print-directory slc_slice-handoff
 
 # Hand-off SDC of each mode and corner, in plain SDC with every port delay a

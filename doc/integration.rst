@@ -30,7 +30,7 @@ Two revisions are handed over: revision A, the frozen design, and revision B, th
    * - SDC
      - One file per mode and corner, ``slc_top.MODE.CORNER.sdc`` (``func`` or ``shift``; ``slow``, ``typical`` or ``fast``), in plain SDC
 
-The slice's own views (GDS, LEF, Liberty, netlist, SPEF, SDC) come with it, for a flat timing run. Its Liberty views limit every data input pin to a 220 ps edge (``max_transition``), the edge that the slice states for its inputs (*Bakewell-SLC specification*, Slice ports).
+The slice's own views (GDS, LEF, Liberty, netlist, SPEF, SDC) come with it, for a flat timing run. Its Liberty views limit every data input pin to a 220 ps edge (``max_transition``), the edge that the slice states for its inputs (*Bakewell-SLC specification*, Slice ports). Each output pin carries a ``max_capacitance`` of its own capacitance plus 5 fF, the load that the slice states for its outputs, so a top that keeps to the views' limits puts a buffer next to each slice output with a longer wire.
 
 The project's constraints count each port delay from the clock's arrival at the register nearest the mean arrival, which they look up on the layout with a script of the sign-off tools. That arrival differs from corner to corner, so the hand-off SDC is written once per corner from the final database, with the arrival turned into a number (``make slc_top-handoff``). An input delay adds the late arrival to its ``-max`` value and the early arrival to its ``-min`` value, and an output delay subtracts them. A comment above the port delays names the register and both arrivals. Clocks are propagated. Every other constraint is the project's own, with its comments and reasons, and with the object lists that it keeps in variables written in place. Sign-off times with on-chip variation (the timer's default), recovery and removal checks and clock gating checks. In OpenSTA, set ``sta_recovery_removal_checks_enabled`` and ``sta_gated_clock_checks_enabled`` to 1 before reporting.
 

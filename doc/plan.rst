@@ -683,7 +683,9 @@ A path between a top register and a slice register is split at the slice pin. Th
      - 0.50
      - Configuration registers at the north end of the west strip drive up to about 680 um of repeated wire to slice 3 on the widened die (about 0.55 at the slow corner), which is more than the 0.50 the top keeps. The registers must move toward the middle of the strip before the top closes (open, see the review table)
 
-Every input but the clock must reach the slice with an edge of at most 220 ps, at every corner and in both modes. The slice's Liberty views carry that figure as the ``max_transition`` of each such pin, so the top's repair and its own sign-off hold the top's wires to it. On the routed slice of run ``slc_slice_route_10``, a 220 ps edge at every input leaves the slice's own cells behind the pins about 16 ps inside their 320 ps limit at each corner, and at 236 ps the first of them reaches it, because the longest wire from a pin to its input buffer adds about 84 ps. The slice's constraints drive every input with ``BUFx4_ASAP7_75t_R``, whose edge is about 125 ps at the slow corner into the slice's own wires, and they cannot state the slower edge: sign-off wants a driving cell at every input, and the timer ignores a load set on an input once the wires are extracted. The flat timing run therefore checks the cells behind the slice inputs with the edges that the top really delivers. Every output is loaded with 5 fF. These budgets hold in both modes.
+Every input but the clock must reach the slice with an edge of at most 220 ps, at every corner and in both modes. The slice's Liberty views carry that figure as the ``max_transition`` of each such pin, so the top's repair and its own sign-off hold the top's wires to it. On the routed slice of run ``slc_slice_route_10``, a 220 ps edge at every input leaves the slice's own cells behind the pins about 16 ps inside their 320 ps limit at each corner, and at 236 ps the first of them reaches it, because the longest wire from a pin to its input buffer adds about 84 ps. The slice's constraints drive every input with ``BUFx4_ASAP7_75t_R``, whose edge is about 125 ps at the slow corner into the slice's own wires, and they cannot state the slower edge: sign-off wants a driving cell at every input, and the timer ignores a load set on an input once the wires are extracted. The flat timing run therefore checks the cells behind the slice inputs with the edges that the top really delivers.
+
+Every output may see 5 fF beyond its own pin, the load that the slice's constraints put on each output. Some output buffers stand far inside the slice (``p1_credit`` 136 um from its pin), so the edge at the top's first cell depends on the top's wire more than the views' output arcs show. In the flat reading of run ``slc_top_route_11``, 26 fF of top wire behind slice 2's ``scan_out[0]`` gave 493 ps at the top's scan input where the views gave 285 ps. The Liberty views therefore carry each output pin's ``max_capacitance`` as the pin's own capacitance, the wire inside the slice that the timer counts into the load, plus 5 fF (``SLICE_OUTPUT_LOAD_FF``), and the top's repair puts a buffer next to any slice output that would see more. These budgets hold in both modes.
 
 Cells are RVT by default. SLVT cells are allowed on at most 25% of the cells, for standby leakage, and go first to the stage C loop and the macro output paths.
 

@@ -55,14 +55,14 @@ slc_slice_b-views: slc_slice_b-final
 	@mkdir -p $(SLICE_B_VIEWS)
 	sed '/^set_driving_cell/d' constraints/slc_slice.func.sdc > $(SLICE_B)/views.sdc
 	SLC_VIEWS_SDC=$(abspath $(SLICE_B)/views.sdc) $(STAGE) --name $@ --stamp $(SLICE_B)/views.hash \
-	  --setting "input_slew=$(SLICE_INPUT_SLEW_PS)" \
+	  --setting "input_slew=$(SLICE_INPUT_SLEW_PS)" --setting "output_load=$(SLICE_OUTPUT_LOAD_FF)" \
 	  $(addprefix --output ,$(addprefix $(SLICE_B_VIEWS)/slc_slice,.lef _slow.lib _fast.lib _typical.lib .gds .v)) \
 	  $(addprefix --input ,$(SLICE_B)/final.odb $(SLICE_B)/final.spef $(SLICE_B)/final.gds $(SLICE_B)/final.v \
 	    $(SLICE_B)/views.sdc $(SLICE_CONFIG) $(FLOW_COMMON) flow/scripts/write_views.tcl \
 	    scripts/view_pin_limits.py) \
 	  --input-section flow/common/orfs.sh:views \
 	  -- sh -c 'env SLC_BUILD=$(SLC_ROOT)/$(SLICE_B) flow/common/orfs.sh slc_slice views && \
-	    $(PYTHON) scripts/view_pin_limits.py --limit $(SLICE_INPUT_SLEW_PS) $(addprefix $(SLICE_B_VIEWS)/slc_slice,_slow.lib _typical.lib _fast.lib)'
+	    $(PYTHON) scripts/view_pin_limits.py --limit $(SLICE_INPUT_SLEW_PS) --output-load $(SLICE_OUTPUT_LOAD_FF) $(addprefix $(SLICE_B_VIEWS)/slc_slice,_slow.lib _typical.lib _fast.lib)'
 	$(MAKE) --no-print-directory slc_slice_b-handoff
 
 # Hand-off SDC of each mode and corner, and its read-back (see slc_slice-handoff)
