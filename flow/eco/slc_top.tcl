@@ -36,18 +36,68 @@ set load_no_reset [gate NAND2x1_ASAP7_75t_R eco_ctrl_load_n $x $y [list A [linde
 set load [gate NAND3x2_ASAP7_75t_R eco_ctrl_write_n $x $y [list A [lindex $load_terms 0] B [lindex $load_terms 1] C $run]]
 set hold [gate NAND2x2_ASAP7_75t_R eco_ctrl_hold_n $x $y [list A $run B $load_no_reset]]
 
-# CTRL[11:8] in the core
+# Pins of cfg_no_promote on the slices, lowest first, and a driver point
+# halfway between the pins of each pair of slices, just inside the strip.
+# The synthesized netlist has no places, so there the pairs are in name order
+# and the registers join the clock of CTRL's data flops.
+set pin_rows {}
+foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
+  set iterm [[inst $slice] findITerm "cfg_no_promote\[0\]"]
+  if {$iterm eq "NULL"} {
+    error "eco: $slice has no pin cfg_no_promote\[0\]; is the slice abstract revision B's?"
+  }
+  if {$::eco_netlist} {
+    lappend pin_rows [list $slice 0 0]
+  } else {
+    set box [$iterm getBBox]
+    lappend pin_rows [list $slice [$box xMin] [$box yMin]]
+  }
+}
+set pin_rows [lsort -integer -index 2 $pin_rows]
+set dbu [$block getDbUnitsPerMicron]
+set driver_points {}
+foreach {first second} $pin_rows {
+  set x [expr {min([lindex $first 1], [lindex $second 1]) - 4 * $dbu}]
+  set y [expr {([lindex $first 2] + [lindex $second 2]) / 2}]
+  lappend driver_points [list [list [lindex $first 0] [lindex $second 0]] $x $y]
+}
+
+# Core registers nearest the middle of the two driver points, on the core
+# clock's leaves, for the CTRL[11:8] registers to join
+set neighbours {}
+if {$::eco_netlist} {
+  for {set bit 0} {$bit < 4} {incr bit} {
+    lappend neighbours [list [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"] 0]
+  }
+} else {
+  set middle_x [expr {([lindex $driver_points 0 1] + [lindex $driver_points 1 1]) / 2}]
+  set middle_y [expr {([lindex $driver_points 0 2] + [lindex $driver_points 1 2]) / 2}]
+  set core_leaf [[pin_net [inst {u_config.captured_data\[8\]$_DFFE_PP_}] CLK] getName]
+  regsub {^clknet_leaf_[0-9]+_} $core_leaf {} core_clock
+  foreach cell [$block getInsts] {
+    if {![string match u_config.* [$cell getName]] || ![is_register $cell]} continue
+    set leaf [[pin_net $cell CLK] getName]
+    if {![regexp "^clknet_leaf_\[0-9\]+_$core_clock\$" $leaf]} continue
+    lassign [$cell getLocation] x y
+    lappend neighbours [list $cell [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+  }
+  set neighbours [lrange [lsort -integer -index 1 $neighbours] 0 3]
+}
+if {[llength $neighbours] != 4} {
+  error "eco: [llength $neighbours] core registers to join, not four"
+}
+
+# CTRL[11:8]
 # Next state run & (load ? data : no_promote), as OAI22 of the inverted
 # load and hold terms with the data flop's QN and the register's own QN.
-set no_promote {}
+# The register stands halfway between the two pairs of slices, so that its
+# QN reaches both inverters and the ring copy over about 180 um each way;
+# beside CTRL it had 330 um to the farthest and read 437 ps there.
 set no_promote_n {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set data [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"]
-  set register [add_register "u_config.no_promote\\\[$bit\\\]\$_SDFFE_PN0P_" $data]
+  set register [add_register "u_config.no_promote\\\[$bit\\\]\$_SDFFE_PN0P_" [lindex $neighbours $bit 0]]
   set register_qn [pin_net $register QN]
-
-  # The QN drives the slices' inverter, the copy's repeater and the chain;
-  # from an SDFHx1 it read 372 ps at SS in run slc_top_b_1.
   if {!$::eco_netlist} {
     $register swapMaster [master [string map {SDFHx1_ SDFHx4_} [[$register getMaster] getName]]]
   }
@@ -57,20 +107,20 @@ for {set bit 0} {$bit < 4} {incr bit} {
   connect $register D $next
   lappend no_promote_n $register_qn
 
-  # The inverter stays beside the register and drives the slices' 500 um of
-  # wire alone; an INVx6 there read 354 ps at its own output at SS.
-  lappend no_promote [gate INVx13_ASAP7_75t_R "eco_no_promote$bit" $x $y [list A $register_qn]]
-  lappend ::eco_anchored "eco_no_promote$bit"
-}
-
-# Slice inputs
-foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
-  for {set bit 0} {$bit < 4} {incr bit} {
-    set iterm [[inst $slice] findITerm "cfg_no_promote\[$bit\]"]
-    if {$iterm eq "NULL"} {
-      error "eco: $slice has no pin cfg_no_promote\[$bit\]; is the slice abstract revision B's?"
+  # One inverter for each pair of slices, between their pins: a single
+  # driver for all four reached the farthest pin at 980 ps over 490 um of
+  # wire (run slc_top_b_3). INVx8 rather than INVx13 keeps the register's
+  # QN lighter.
+  set pair 0
+  foreach point $driver_points {
+    lassign $point slices x y
+    set name "eco_no_promote$bit\_$pair"
+    set output [gate INVx8_ASAP7_75t_R $name $x $y [list A $register_qn]]
+    lappend ::eco_anchored $name
+    foreach slice $slices {
+      [[inst $slice] findITerm "cfg_no_promote\[$bit\]"] connect $output
     }
-    $iterm connect [lindex $no_promote $bit]
+    incr pair
   }
 }
 
@@ -78,9 +128,8 @@ foreach slice {u_slice0 u_slice1 u_slice2 u_slice3} {
 # Next state capture ? no_promote : copy, as AOI22 of the capture terms with
 # the CTRL register's QN and the copy's own QN. The capture term is that of
 # the way mask copy, whose next state is OA21(way_mask, capture_n,
-# NAND2(QN, capture_n)). The copies lie about 200 um north of CTRL, so each
-# feed has a repeater a third of the way, which keeps the CTRL register's QN
-# wire short; hung on the slices' long wire they would see 648 ps edges.
+# NAND2(QN, capture_n)). The copies take the CTRL register's QN, which runs
+# past the northern pair's inverter to them.
 set mask_copy [inst {u_status_copy.copy_way_mask\[0\]$_DFFE_PP_}]
 set mask_next [driver [pin_net $mask_copy D]]
 expect_master $mask_next OA21*
@@ -145,20 +194,6 @@ proc eco_mean_position {cell} {
     return [$cell getLocation]
   }
   return [eco_pin_mean $cell]
-}
-
-# Repeater toward the ring copy, a third of the way from CTRL[11:8]
-for {set bit 0} {$bit < 4} {incr bit} {
-  set net [lindex $no_promote_n $bit]
-  lassign [[driver $net] getLocation] source_x source_y
-  set cell [inst [lindex $copy_next $bit]]
-  [$cell findITerm A2] disconnect
-  lassign [eco_mean_position $cell] target_x target_y
-  set x [expr {$source_x + ($target_x - $source_x) / 3}]
-  set y [expr {$source_y + ($target_y - $source_y) / 3}]
-  connect $cell A2 [gate BUFx12f_ASAP7_75t_R "eco_copy_repeater$bit" $x $y [list A $net]]
-  lappend ::eco_anchored "eco_copy_repeater$bit"
-  puts "eco: no_promote\[$bit\] to its ring copy through a repeater at ($x, $y)"
 }
 
 # Placement and routing of the new cells (flow/eco/place_route.tcl)
