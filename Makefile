@@ -239,11 +239,23 @@ SIGNOFF_NAMES = slc_slice slc_top slc_slice_b slc_top_b
 signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory checks_b
+	$(MAKE) --no-print-directory manifest
 	@for level in $(SIGNOFF_NAMES); do \
 	  test -f build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; exit 1; }; \
 	  grep -h '"verdict"' build/signoff/$$level/report.json | head -n 1 | sed "s/^/$$level: /"; \
 	done
 	@! grep -l '"verdict": *"\(FAIL\|ERROR\)"' $(foreach level,$(SIGNOFF_NAMES),build/signoff/$(level)/report.json)
+
+# Hand-off manifest
+# Each view of both levels and revisions with its MD5 sum and size
+# (scripts/write_manifest.py). A view that is missing, empty or no copy of
+# its level's final stage fails it. Sign-off writes it ahead of the
+# verdicts, so that a release from a level that is not signed off still
+# lists its views.
+.PHONY: manifest
+manifest:
+	$(PYTHON) scripts/write_manifest.py --out build/manifest.tsv \
+	  --level A slc_slice $(SLICE) --level A slc_top $(TOP) --level B slc_slice $(SLICE_B) --level B slc_top $(TOP_B)
 
 .PHONY: $(SIGNOFF_RUN)
 signoff-run-slc_slice: slc_slice-final

@@ -115,13 +115,14 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `make slc_slice-views` | the slice through clock tree, routing, its post-route ECO (`slc_slice-eco`) and GDS to its LEF, Liberty (one corner a session), netlist and SPEF |
 | `make slc_top-final` | the top on the slice's views through clock tree, routing, its post-route ECO (`slc_top-eco`) and GDS |
 | `make slc_slice-signoff`, `make slc_top-signoff` | the whole sign-off run of a level |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), the top's hand-off views, then `make checks` and `make checks_b`; it fails at the end if any verdict is FAIL |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), the top's hand-off views, then `make checks`, `make checks_b` and `make manifest`; it fails at the end if any verdict is FAIL |
 | `make revision_b` | revision B: `eco-sources` (the patches of `eco/` on a copy of the sources), the change written into revision A's synthesized netlists (`slc_slice_b-synth`, `slc_top_b-synth`) and onto its signed-off databases (`slc_slice_b-eco`, `slc_top_b-eco`), then the final stages and views |
 | `make slc_slice_b-signoff`, `make slc_top_b-signoff` | the whole sign-off run of a level of revision B (`signoff/slc_slice_b.toml`, `signoff/slc_top_b.toml`) |
 | `make slc_top-views`, `make slc_top_b-views` | the top's hand-off views of a revision: LEF, Liberty one corner a session, netlist, GDS, SPEF and the hand-off SDC |
 | `make slc_slice-handoff`, `make slc_top-handoff` (`slc_slice_b-`, `slc_top_b-` for revision B) | the hand-off SDC of a level, one file per mode and corner in its views folder, in plain SDC with each port delay as a number (`scripts/write_handoff_sdc.tcl`); the views targets run it last |
 | `make slc_slice-handoff-check`, `make slc_top-handoff-check` (and revision B's) | each hand-off SDC read back in `sta` with the final netlist and SPEF (the slice's Liberty at the top); fails on an error or warning, or on a worst setup or hold slack more than 0.1 ps from the sign-off run's; `make checks` and `make checks_b` run it |
 | `make slc_slice-handoff-break` | a copy of the slice's SDC with the port `scan_en` renamed, which the read-back must reject |
+| `make manifest` | every hand-off view of both levels and revisions (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of each mode and corner) with its MD5 sum and size in `build/manifest.tsv` (`scripts/write_manifest.py`); fails on a view that is missing, empty or not copied from its level's final stage |
 | `make worst-paths LEVEL=... RUN=... COMMIT=...` | the worst setup paths at SS and hold paths at FF of a routed level, by class, into `runs/RUN_worst_paths.txt` (`scripts/worst_paths.tcl`) |
 | `make checks_b` | the targets of `make checks` on revision B's final netlists, databases and reports (the placed databases are revision A's) |
 | `make checks` | the targets that the sign-off command does not measure: floorplan and scan check of both placed levels, SLVT share, IR split, slice clock tree at each corner, four-state simulation, scan shift on the final netlists and flat timing |
