@@ -22,11 +22,11 @@ Two revisions are handed over: revision A, the frozen design, and revision B, th
    * - LEF
      - Abstract with M1 to M6 obstructed over the whole block, M7 showing only the block's own wires, and the M7 supply pins
    * - Liberty
-     - Timing model at the slow and fast corners, one file per corner, written from constraints without the clock port's driving cell
+     - Timing model of the ``func`` mode at the slow, typical and fast corners, one file per corner, written from constraints without the ports' driving cell
    * - Netlist
      - Verilog after routing, with scan inserted and the slices as instances
    * - SPEF
-     - Parasitics of the top level per corner, and of the slice per corner with its instance path
+     - Parasitics of the top level's own wires, one file for every corner, because the kit has one extraction rule set
    * - SDC
      - One file per mode and corner, ``slc_top.MODE.CORNER.sdc`` (``func`` or ``shift``; ``slow``, ``typical`` or ``fast``), in plain SDC
 
@@ -155,3 +155,70 @@ The no-promote change (revision B) adds one ring-programmed bit per cache partit
 * With every bit at 0 each port behaves cycle for cycle as in the frozen revision. No top-level port is added or changed.
 * The change adds 59 cells to each slice and 39 to the top, against the change order's 300 and 40, and moves none. Its new flops join existing clock leaves and scan chains: each slice chain grows by two flops (3,554 and 3,555), the top's part of core chain 1 by three and of core chain 3 by one, and the ring chain by four (479).
 * ``cfg_no_promote[3:0]`` lies on M4 at the slice's west edge, on the four positions above ``cfg_way_mask[63]`` at the same 0.096 um pitch.
+
+Release
+=======
+
+Each level of each revision is handed over from its build folder (``build/slc_slice``, ``build/slc_top``, ``build/slc_slice_b`` or ``build/slc_top_b``). In the table, LEVEL is the folder's name and DESIGN is ``slc_slice`` or ``slc_top``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 34 26 14 16
+
+   * - View
+     - File
+     - Make target
+     - Corner
+     - Mode
+   * - GDS
+     - ``views/DESIGN.gds``
+     - ``LEVEL-views``
+     - any
+     - any
+   * - LEF
+     - ``views/DESIGN.lef``
+     - ``LEVEL-views``
+     - any
+     - any
+   * - Liberty
+     - ``views/DESIGN_CORNER.lib``
+     - ``LEVEL-views``
+     - SS, TT, FF
+     - ``func``
+   * - Netlist
+     - ``views/DESIGN.v``
+     - ``LEVEL-views``
+     - any
+     - any
+   * - SPEF
+     - ``views/final.spef`` at the top, ``final.spef`` in the slice
+     - ``LEVEL-views`` at the top, ``LEVEL-final`` in the slice
+     - all three
+     - any
+   * - SDC
+     - ``views/DESIGN.MODE.CORNER.sdc``
+     - ``LEVEL-handoff``, run last by ``LEVEL-views``
+     - SS, TT, FF
+     - ``func``, ``shift``
+
+CORNER is ``slow``, ``typical`` or ``fast`` in the file names. The slice's SPEF is handed over from its build folder, where the hand-off check and flat timing read it, rather than as a second copy of about 110 MB in its views folder. The Liberty views time the ``func`` mode only, so ``shift`` is timed with the hand-off SDC on the netlist and SPEF.
+
+``make manifest`` lists these 13 files of every level, 52 in all, with the MD5 sum, size, kind, corner and mode of each, in ``build/manifest.tsv`` (``scripts/write_manifest.py``). It fails and names the file when a view is missing or empty, or when the GDS, netlist or top SPEF in a views folder is no longer the final stage's copy. ``make signoff`` runs it after the views targets and the checks.
+
+What the chip must keep
+-----------------------
+
+Port budgets
+   Every port delay counts from the mean arrival of the block's clock at its registers, not from the clock port (see Port budgets). The hand-off SDC gives that arrival as a number at each corner, measured on the final database of its level and revision, so the chip's budgets must come from the file of the same corner and revision, and be taken again whenever the block is rebuilt.
+
+Clock insertion of the slices
+   The Liberty views of both levels count the clock insertion inside the block in every arc, since they are written with propagated clocks and no source latency, and a chip-level run must not add it again. Sign-off read the slice's insertion as 381.7 ps at SS on run ``slc_slice_route_7`` (runs ``slc_slice_route_8`` and ``slc_slice_route_10`` are identical), from an ideal edge through the BUFx4 driver of the slice's constraints. Behind the BUFx12 that drives each slice's clock pin in the top, the slice's registers are clocked 341.4 ps after the pin at SS (flat timing of run ``slc_top_route_7b``), and the top's own registers are levelled to the mean of the four slice pins plus that figure. Revision B keeps this tree, and its new flops join existing leaves.
+
+Reserved M7 tracks
+   Every third M7 track over the block stays empty for the camera and display links. The block must be placed unrotated, at an x position that puts these tracks on the chip's own reserved tracks (see M7 track reservation).
+
+IR-drop share
+   The 2% static drop per rail is shared out as 1% inside a slice and 1% in the top, each level measured from its own top straps. The worst rails drop 0.81% in the slice (runs ``slc_slice_route_10`` and ``slc_slice_b_1``) and 0.90% in the top (runs ``slc_top_route_11`` and ``slc_top_b_3``), 1.71% together in both revisions. The chip's grid, including the run along the M7 straps, must therefore keep its own drop to the block within the remaining 0.29% (about 2 mV of 0.7 V).
+
+Revision B
+   The slice of revision B has one more input, the 4-bit ``cfg_no_promote``, on M4 at its west edge, so revision B's top must be timed with revision B's slice views and never with revision A's. The top's change adds 39 cells and moves none, and no port, pin or outline of the block changes (see Late change). Every view of revision B comes from its own build folders. At this commit revision B's top is not signed off. Its sign-off run (``slc_top_b_3``) misses hold at FF by 4.0 ps on one scan input and the 220 ps edge at 13 ``cfg_no_promote`` slice pins (980.2 ps at worst).
