@@ -4,6 +4,9 @@
 export SLC_ROOT := $(abspath .)
 export FLOW_HOME ?= /opt/orfs/flow
 export NUM_CORES ?= 4
+# Options of the four whole sign-off runs; a release run gives --release
+# (nothing may be open), for instance make signoff SIGNOFF_FLAGS=--release
+SIGNOFF_FLAGS ?=
 export PYTHON_EXE ?= python3
 PYTHON ?= $(PYTHON_EXE)
 STAGE := $(PYTHON) flow/common/stage.py
@@ -188,7 +191,7 @@ worst-paths:
 	@echo "worst-paths: runs/$(RUN)_worst_paths.txt"
 
 slc_slice-signoff: slc_slice-final
-	signoff run signoff/slc_slice.toml --out build/signoff/slc_slice -j $(NUM_CORES)
+	signoff run signoff/slc_slice.toml --out build/signoff/slc_slice -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Timing, congestion and picture of the placed slice
 slc_slice-report:
@@ -237,14 +240,16 @@ include flow/eco/eco.mk
 SIGNOFF_RUN = signoff-run-slc_slice signoff-run-slc_top signoff-run-slc_slice_b signoff-run-slc_top_b
 SIGNOFF_NAMES = slc_slice slc_top slc_slice_b slc_top_b
 signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views
-	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory checks_b
-	$(MAKE) --no-print-directory manifest
-	@for level in $(SIGNOFF_NAMES); do \
-	  test -f build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; exit 1; }; \
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j1 checks || { echo "signoff: make checks failed"; status=1; }; \
+	$(MAKE) --no-print-directory -k -j1 checks_b || { echo "signoff: make checks_b failed"; status=1; }; \
+	$(MAKE) --no-print-directory manifest || { echo "signoff: make manifest failed"; status=1; }; \
+	for level in $(SIGNOFF_NAMES); do \
+	  test -f build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; status=1; continue; }; \
 	  grep -h '"verdict"' build/signoff/$$level/report.json | head -n 1 | sed "s/^/$$level: /"; \
-	done
-	@! grep -l '"verdict": *"\(FAIL\|ERROR\)"' $(foreach level,$(SIGNOFF_NAMES),build/signoff/$(level)/report.json)
+	done; \
+	if grep -l '"verdict": *"\(FAIL\|ERROR\)"' $(foreach level,$(SIGNOFF_NAMES),build/signoff/$(level)/report.json); then status=1; fi; \
+	exit $$status
 
 # Hand-off manifest
 # Each view of both levels and revisions with its MD5 sum and size
@@ -267,17 +272,22 @@ signoff-run-slc_slice_b: slc_slice_b-final eco-sources
 signoff-run-slc_top_b: slc_top_b-final eco-sources signoff-run-slc_slice_b
 	-$(MAKE) --no-print-directory slc_top_b-signoff
 
-checks:
+# Each script is a target of its own, so that make -k checks runs them all
+# and lists every miss (make signoff does so).
+CHECKS = checks-floorplan checks-vt checks-ir slc_slice-clock checks-fourstate scan-shift \
+  slc_top-flat-timing slc_slice-handoff-check slc_top-handoff-check
+.PHONY: $(CHECKS) checks-floorplan checks-vt checks-ir checks-fourstate
+checks: $(CHECKS)
+checks-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level slc_slice --odb $(SLICE)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level slc_top --odb $(TOP)/place.odb
+checks-vt:
 	$(PYTHON) scripts/count_vt.py $(SLICE)/final.v
 	$(PYTHON) scripts/count_vt.py $(TOP)/final.v
+checks-ir:
 	$(PYTHON) scripts/check_ir_split.py
-	$(MAKE) --no-print-directory slc_slice-clock
+checks-fourstate:
 	scripts/fourstate.sh
-	$(MAKE) --no-print-directory scan-shift
-	$(MAKE) --no-print-directory slc_top-flat-timing
-	$(MAKE) --no-print-directory slc_slice-handoff-check slc_top-handoff-check
 
 # Scan shift through every chain of both levels, on the final netlists unless
 # told otherwise; a placed database (.odb) can stand in for either netlist

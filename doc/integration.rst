@@ -2,7 +2,7 @@
 Bakewell-SLC integration notes
 ===============================
 
-Bakewell-SLC is delivered as one hard macro, ``slc_top``, about 270 x 637 um (from the placed slice, with the top not yet placed), that holds four copies of the hardened slice ``slc_slice``. It uses metal up to M7. Clients enter on the west edge, results leave on the east edge, the register ring is on the north edge, and the test ports are on the south edge. Port behaviour is in *Bakewell-SLC ports and registers*, and the design in *Bakewell-SLC specification*.
+Bakewell-SLC is delivered as one hard macro, ``slc_top``, 298.944 x 639.36 um (191,133 um2, run ``slc_top_route_11``), that holds four copies of the hardened slice ``slc_slice``. It uses metal up to M7. Clients enter on the west edge, results leave on the east edge, the register ring is on the north edge, and the test ports are on the south edge. Port behaviour is in *Bakewell-SLC ports and registers*, and the design in *Bakewell-SLC specification*.
 
 Items marked *planned* are not built yet.
 

@@ -78,7 +78,7 @@ slc_slice_b-handoff-check:
 	$(PYTHON) scripts/check_handoff_sdc.py --design slc_slice --build $(SLICE_B) --signoff build/signoff/slc_slice_b --jobs $(NUM_CORES)
 
 slc_slice_b-signoff: slc_slice_b-final
-	signoff run signoff/slc_slice_b.toml --out build/signoff/slc_slice_b -j $(NUM_CORES)
+	signoff run signoff/slc_slice_b.toml --out build/signoff/slc_slice_b -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # slc_top, on revision B's slice views
 slc_top_b-%: export SLC_SLICE_VIEWS = $(abspath $(SLICE_B_VIEWS))
@@ -135,17 +135,24 @@ slc_top_b-handoff-check:
 	  --slice-views $(SLICE_B_VIEWS) --jobs $(NUM_CORES)
 
 slc_top_b-signoff: slc_top_b-final
-	signoff run signoff/slc_top_b.toml --out build/signoff/slc_top_b -j $(NUM_CORES)
+	signoff run signoff/slc_top_b.toml --out build/signoff/slc_top_b -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 revision_b: slc_slice_b-views slc_top_b-views
 
 # The targets that the command does not measure, on revision B. The change
 # comes after routing, so the placed databases, and with them the floorplan
 # check, are revision A's.
-checks_b:
+# Each script is a target of its own, so that make -k checks_b runs them all
+CHECKS_B = checks_b-vt checks_b-ir checks_b-clock checks_b-fourstate checks_b-scan checks_b-flat \
+  slc_slice_b-handoff-check slc_top_b-handoff-check
+.PHONY: checks_b $(CHECKS_B)
+checks_b: $(CHECKS_B)
+checks_b-vt:
 	$(PYTHON) scripts/count_vt.py $(SLICE_B)/final.v
 	$(PYTHON) scripts/count_vt.py $(TOP_B)/final.v
+checks_b-ir:
 	$(PYTHON) scripts/check_ir_split.py --slice build/signoff/slc_slice_b/report.json --top build/signoff/slc_top_b/report.json
+checks_b-clock:
 	@mkdir -p $(SLICE_B)/report/clock
 	for corner in slow typical fast; do \
 	  ODB=$(SLICE_B)/final.odb SPEF=$(SLICE_B)/final.spef SDC=constraints/slc_slice.func.sdc CORNER=$$corner \
@@ -153,9 +160,11 @@ checks_b:
 	    > $(SLICE_B)/report/clock/$$corner.log 2>&1 || exit 1; \
 	  tail -n 12 $(SLICE_B)/report/clock/$$corner.rpt | grep -E '^registers|^clock-pin'; \
 	done
+checks_b-fourstate:
 	SLC_DESIGN=$(ECO)/design.json scripts/fourstate.sh
+checks_b-scan:
 	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_B)/final.v --out build/scan/slc_slice_b --jobs $(NUM_CORES)
 	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_B)/final.v --top $(TOP_B)/final.v --out build/scan/slc_top_b --jobs $(NUM_CORES)
+checks_b-flat:
 	TOP_NETLIST=$(TOP_B)/final.v SLICE_NETLIST=$(SLICE_B)/final.v TOP_SPEF=$(TOP_B)/final.spef \
 	  SLICE_SPEF=$(SLICE_B)/final.spef scripts/flat_timing.sh $(TOP_B)/flat $(NUM_CORES)
-	$(MAKE) --no-print-directory slc_slice_b-handoff-check slc_top_b-handoff-check

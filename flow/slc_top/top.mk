@@ -138,7 +138,7 @@ slc_top-handoff-check:
 	  --slice-views $(SLICE_VIEWS) --jobs $(NUM_CORES)
 
 slc_top-signoff: slc_top-final
-	signoff run signoff/slc_top.toml --out build/signoff/slc_top -j $(NUM_CORES)
+	signoff run signoff/slc_top.toml --out build/signoff/slc_top -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 # Constraints and taps before routing, on the synthesized netlist
 slc_top-early: slc_top-netlist
