@@ -239,10 +239,11 @@ include flow/eco/eco.mk
 # every miss; the target fails at the end if any verdict is FAIL.
 SIGNOFF_RUN = signoff-run-slc_slice signoff-run-slc_top signoff-run-slc_slice_b signoff-run-slc_top_b
 SIGNOFF_NAMES = slc_slice slc_top slc_slice_b slc_top_b
-signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views
+signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views checks-run checks_b-run
 	@status=0; \
-	$(MAKE) --no-print-directory -k -j1 checks || { echo "signoff: make checks failed"; status=1; }; \
-	$(MAKE) --no-print-directory -k -j1 checks_b || { echo "signoff: make checks_b failed"; status=1; }; \
+	for run in checks checks_b; do \
+	  test "$$(cat build/$$run.status 2>/dev/null)" = 0 || { echo "signoff: make $$run failed"; status=1; }; \
+	done; \
 	$(MAKE) --no-print-directory manifest || { echo "signoff: make manifest failed"; status=1; }; \
 	for level in $(SIGNOFF_NAMES); do \
 	  test -f build/signoff/$$level/report.json || { echo "$$level: no sign-off report"; status=1; continue; }; \
@@ -250,6 +251,18 @@ signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views
 	done; \
 	if grep -l '"verdict": *"\(FAIL\|ERROR\)"' $(foreach level,$(SIGNOFF_NAMES),build/signoff/$(level)/report.json); then status=1; fi; \
 	exit $$status
+
+# Each revision's checks start once that revision's levels are signed off and
+# their views written, so that revision A's run beside revision B's top
+# stages. Each writes its status for the verdict above and runs every script
+# even after a miss (make -k).
+.PHONY: checks-run checks_b-run
+checks-run: signoff-run-slc_slice signoff-run-slc_top slc_slice-views slc_top-views
+	@rm -f build/checks.status
+	$(MAKE) --no-print-directory -k -j1 checks; echo $$? > build/checks.status
+checks_b-run: signoff-run-slc_slice_b signoff-run-slc_top_b slc_slice_b-views slc_top_b-views
+	@rm -f build/checks_b.status
+	$(MAKE) --no-print-directory -k -j1 checks_b; echo $$? > build/checks_b.status
 
 # Hand-off manifest
 # Each view of both levels and revisions with its MD5 sum and size

@@ -115,7 +115,7 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `make slc_slice-views` | the slice through clock tree, routing, its post-route ECO (`slc_slice-eco`) and GDS to its LEF, Liberty (one corner a session), netlist and SPEF |
 | `make slc_top-final` | the top on the slice's views through clock tree, routing, its post-route ECO (`slc_top-eco`) and GDS |
 | `make slc_slice-signoff`, `make slc_top-signoff` | the whole sign-off run of a level |
-| `make signoff` | both levels of both revisions from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), the top's hand-off views, then `make -k checks`, `make -k checks_b` and `make manifest`, each script run even when one before it failed; it fails at the end if any of them or any verdict failed. `SIGNOFF_FLAGS=--release` makes the four sign-off runs release runs, in which nothing may be open |
+| `make signoff` | both levels of both revisions from a clean checkout to GDS, the whole sign-off run of each (a level that fails does not stop the rest), the top's hand-off views, `make -k checks` once revision A's levels are signed off and their views written (beside revision B's top stages), `make -k checks_b` once revision B's are, each script run even when one before it failed, then `make manifest`; it fails at the end if any of them or any verdict failed. `SIGNOFF_FLAGS=--release` makes the four sign-off runs release runs, in which nothing may be open |
 | `make revision_b` | revision B: `eco-sources` (the patches of `eco/` on a copy of the sources), the change written into revision A's synthesized netlists (`slc_slice_b-synth`, `slc_top_b-synth`) and onto its signed-off databases (`slc_slice_b-eco`, `slc_top_b-eco`), then the final stages and views |
 | `make slc_slice_b-signoff`, `make slc_top_b-signoff` | the whole sign-off run of a level of revision B (`signoff/slc_slice_b.toml`, `signoff/slc_top_b.toml`) |
 | `make slc_top-views`, `make slc_top_b-views` | the top's hand-off views of a revision: LEF, Liberty one corner a session, netlist, GDS, SPEF and the hand-off SDC |
