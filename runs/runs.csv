@@ -80,3 +80,6 @@ slc_slice_signoff_11,slc_slice,signoff,f6e9ecd,9.4,0.0,8.1,0,0,6569.9,44403,whol
 slc_slice_b_signoff_11,slc_slice,signoff,d775024,6.9,0.0,8.1,0,0,6576.5,44462,whole sign-off of the database of slc_slice_b_1 with revision B's tightened bench; SIGNOFF PASS (30 checks)
 slc_top_route_11,slc_top,final,69e42b5,9.5,0.0,5.0,0,0,4233.5,35319,top rebuilt from synthesis on slice views with a 220 ps max_transition on every data input (make in a copy of run 10's folder); ECO round 4 resumed by hand after eight stops (RSZ-0074 and segmentation faults); first sign-off run failed only record (cell area 4233.5 against 4144.8), the second with --record SIGNOFF PASS (29 checks); flat timing: cells behind slice inputs 256.9 ps at most, 4 top pins fed by slice outputs over 320 ps (493.3 ps)
 slc_top_b_3,slc_top,final,7564687,17.0,0.0,-4.0,0,0,,,revision B (39 cells, none moved) on the top of slc_top_route_11; ECO reroutes the nets of every cell beside a cell on a changed net (3094 nets) after DRT-1231 twice; sign-off with --record FAIL: electrical (13 cfg_no_promote slice pins over 220 ps, 980.2 ps) and hold -4.0 ps at FF on one scan input; 28 other checks pass
+slc_slice_route_12,slc_slice,final,75b8678,9.4,0.0,8.1,0,0,6569.9,44403,release candidate run 1 (make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from an empty build folder on a new machine): eco.odb final.v and final.def identical to slc_slice_route_10 (MD5); release sign-off SIGNOFF PASS (28 checks)
+slc_slice_b_2,slc_slice,final,75b8678,6.9,0.0,8.1,0,0,6576.5,44462,release candidate run 1: revision B's slice (59 cells added); release sign-off SIGNOFF PASS (29 checks)
+slc_top_route_12,slc_top,eco,75b8678,-3.2,,4.9,0,,,,release candidate run 1: routed top -149.4/-19.2 ps; ECO rounds 1 and 2 after routing -77.3/-53.5 and -3.2/+4.9 ps; round 3 stopped in detailed routing (DRT-1231 on u_status_copy.copy_way_mask[53] SI); no final database and no sign-off; slack figures are the ECO's own extraction

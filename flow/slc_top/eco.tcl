@@ -580,7 +580,86 @@ foreach net [$block getNets] {
     $net setNonDefaultRule NULL
   }
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
+# A pin that the old wires beside it leave without an access point stops the
+# router (DRT-1231): in the third round of the release candidate run, the scan
+# input of u_status_copy.copy_way_mask[53] 20 minutes into the detailed route,
+# on a net that the round had not touched. The router is then run again with
+# the wires of every net on a cell beside a moved cell, and beside the cell of
+# the pin that the log names, destroyed too, up to twice.
+proc nets_beside {block cells} {
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {5 * $dbu}]
+  set halo [expr {$dbu / 2}]
+  set bins [dict create]
+  foreach other [$block getInsts] {
+    if {[[$other getMaster] isBlock]} continue
+    set box [$other getBBox]
+    dict lappend bins "[expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}]" $other
+  }
+  set nets [dict create]
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    for {set i [expr {$x0 / $bin - 1}]} {$i <= $x1 / $bin} {incr i} {
+      for {set j [expr {$y0 / $bin - 1}]} {$j <= $y1 / $bin} {incr j} {
+        if {![dict exists $bins "$i,$j"]} continue
+        foreach other [dict get $bins "$i,$j"] {
+          set other_box [$other getBBox]
+          if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} continue
+          foreach iterm [$other getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+              dict set nets [$net getName] $net
+            }
+          }
+        }
+      }
+    }
+  }
+  return $nets
+}
+proc pins_without_access {} {
+  set log "$::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log"
+  if {![file readable $log]} {
+    return {}
+  }
+  set f [open $log]
+  set text [read $f]
+  close $f
+  return [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $text]]
+}
+set attempt 0
+while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+  incr attempt
+  if {![string match *DRT-1231* $message] || $attempt > 2} {
+    error $message
+  }
+  set cells $moved
+  foreach line [pins_without_access] {
+    regexp {Pin (\S+) does} $line -> pin_name
+    set cell_name [regsub {/[^/]+$} $pin_name {}]
+    set cell [$block findInst $cell_name]
+    if {$cell eq "NULL"} {
+      set cell [$block findInst [string map {\\ {}} $cell_name]]
+    }
+    if {$cell ne "NULL"} {
+      lappend cells $cell
+    }
+    puts "eco: $line"
+  }
+  set again 0
+  dict for {name net} [nets_beside $block $cells] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr again
+    }
+  }
+  # Those nets keep their guides from the first global route.
+  puts "eco: detailed routing stopped on a pin without an access point (attempt $attempt); $again more nets lose their wires"
+}
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }

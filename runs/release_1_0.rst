@@ -1,0 +1,168 @@
+Release 1.0: candidate run 1, not declared (runs slc_slice_route_12, slc_top_route_12, slc_slice_b_2, slc_top_b_4)
+====================================================================================================================
+
+Command and commit
+------------------
+
+``make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release`` ran in a fresh clone
+of commit 75b8678 with an empty build folder (a link to a folder under
+``/var/cache``), on a machine whose earlier build folders were gone, so that
+every stage of both levels of both revisions ran from synthesis. Nothing was
+started by hand in that folder. The commit carries the slice views with a
+capacitance limit on each output pin (16c1110), revision B's third top
+arrangement (781d6a6), the hand-off manifest (``make manifest``), and a
+``make signoff`` that runs every script of ``make checks`` and
+``make checks_b`` and the manifest even after a miss. ``SIGNOFF_FLAGS``
+makes the four whole sign-off runs release runs, in which nothing may be
+open.
+
+The test command ``bash .ci/run`` ran in a second fresh clone of the same
+commit with an empty HOME, beside the slice's placement and routing: 20
+steps passed, none failed, in 1,586 s (26 minutes, at nice 10).
+
+Result
+------
+
+The run ended after 5 h 0 min (18,039 s) with status 2, without a verdict
+for either top: the top's post-route ECO (``slc_top-eco``) stopped in its
+third round, when the detailed router found no access point for a pin::
+
+   [ERROR DRT-1231] Pin u_status_copy.copy_way_mask\[53\]$_DFFE_PP_/SI does not have access point
+   Error: eco.tcl, 583 DRT-1231
+   make: *** [flow/slc_top/top.mk:96: slc_top-eco] Error 2
+
+That register's scan input is on a net that the round had not touched; the
+old wires of its neighbours, beside cells that the round had placed, left
+the pin no way in. Revision B's change met the same error twice on run
+``slc_top_route_11`` and reroutes the nets beside each cell that it touches
+since then; the top's own ECO had no such step. Both slices were signed off
+with ``--release`` before the stop. The top's sign-off runs, revision B's
+top, the top's views, ``make checks``, ``make checks_b`` and the manifest
+did not run. No release is declared.
+
+The ECO's rounds before the stop, from the ECO's own extraction after each
+detailed route (setup at SS, hold at FF, func mode)::
+
+   =====  =========================  =====================  ====================
+   Round  Routed setup / hold (ps)   After repair (ps)      Cells placed, nets
+   =====  =========================  =====================  ====================
+   1      -149.4 / -19.2             +11.4 / +5.1           492, 970
+   2      -77.3 / -53.5              +10.5 / +5.0           304, 547
+   3      -3.2 / +4.9                +10.1 / +5.0           572, 1,144 (stopped)
+   =====  =========================  =====================  ====================
+
+Stage times
+-----------
+
+Start from the timestamped make log, end from the stage's stamp file::
+
+   slc_slice-synth              03:11:40  03:13:14     1.6 min
+   eco-sources                  03:11:40  03:11:40     0.0 min
+   slc_slice-floorplan          03:13:14  03:15:22     2.1 min
+   slc_slice_b-synth            03:13:14  03:13:17     0.1 min
+   slc_slice-place              03:15:22  03:27:05    11.7 min
+   slc_slice-cts                03:27:05  03:32:39     5.6 min
+   slc_slice-grt                03:32:39  03:43:35    10.9 min
+   slc_slice-route              03:43:35  04:50:01    66.4 min
+   slc_slice-eco                04:50:02  05:33:27    43.4 min
+   slc_slice-final              05:33:27  05:37:26     4.0 min
+   slc_slice-views              05:37:27  05:40:00     2.6 min
+   slc_slice-handoff            05:40:01  05:46:43     6.7 min
+   slc_slice_b-eco              05:46:43  06:06:00    19.3 min
+   slc_top-synth                05:55:51  05:56:51     1.0 min
+   slc_top-floorplan            05:56:52  05:57:49     1.0 min
+   slc_top-place                05:57:49  06:04:35     6.8 min
+   slc_top-cts                  06:04:35  06:09:16     4.7 min
+   slc_slice_b-final            06:06:00  06:10:34     4.6 min
+   slc_top-grt                  06:09:16  06:13:59     4.7 min
+   slc_slice_b-views            06:13:59  06:16:55     2.9 min
+   slc_slice_b-handoff          06:16:56  06:24:41     7.8 min
+   slc_top-route                06:24:41  07:07:08    42.5 min
+   slc_top_b-synth              06:29:15  06:29:18     0.1 min
+   slc_top-eco                  07:07:09  08:12:19    65.2 min, stopped in round 3
+
+Slices
+------
+
+The slice's databases repeat run ``slc_slice_route_10`` exactly on the new
+machine: ``eco.odb`` (be954dd2...), ``final.v`` (3de6131a...) and
+``final.def`` (e0f82218...) have the MD5 sums that ``runs/slc_slice_eco_2.rst``
+gives for run 10. Its views differ from run 10's by design, since the Liberty
+views now carry the output pins' capacitance limits (16c1110). Revision B's
+slice (run ``slc_slice_b_2``) added the same 59 cells; no MD5 sums of run
+``slc_slice_b_1`` were recorded, so it is compared by its figures only, which
+are the same (setup +6.9 ps at SS, hold +8.1 ps at FF, 44,462 cells).
+
+Both release runs of the slices passed::
+
+   SIGNOFF PASS slc_slice: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS slc_slice-b: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+
+   =====================================  ==============  ==============
+   Figure (sign-off)                      slc_slice       slc_slice-b
+   =====================================  ==============  ==============
+   setup, func, SS                        +9.4 ps         +6.9 ps
+   hold, func, FF / TT                    +8.1 / +20.9 ps +8.1 / +20.3 ps
+   setup / hold, shift (SS / FF)          +8,319.5 / +8.1 +8,319.5 / +8.1
+   cells placed; cell area                44,403; 6,569.9 44,462; 6,576.5
+   synthesized cells                      36,573          36,592
+   static IR drop                         0.81%           0.81%
+   random lookups per cycle (seed 1)      3.971           3.972
+   lines, branches, mutants               100%, 100%, 100% the same
+   =====================================  ==============  ==============
+
+``lock`` is not applicable in a clone outside the project's working tree,
+which has no locked copy beside it; ``signoff lock`` in the working tree on
+commit 75b8678 ended ``LOCK PASS`` (0 of 2 locked files missing or changed).
+
+Length of the run
+-----------------
+
+The run would not have ended within one working session. The slices took
+2 h 35 min to their hand-off SDC, and the top was 2 h 17 min into its own
+stages, in its third ECO round, when it stopped; by the stage times of runs
+``slc_top_route_10`` and ``slc_top_route_11``, the rest (a fourth ECO round,
+the final stage, the top's sign-off beside revision B's top change, revision
+B's final stage, views and sign-off, then the checks) takes about two hours
+more. The stage times show where the time went:
+
+- The top's stages waited for one of make's two job slots twice, 19.8
+  minutes in all: synthesis from 05:46:43, when the slice's hand-off SDC was
+  written, to 05:55:51, behind the slice's sign-off run and revision B's
+  slice change; and detailed routing from 06:13:59 to 06:24:41, behind
+  revision B's slice views and hand-off SDC. Revision B's slice and both
+  slices' sign-off runs are off the top's path, but make runs them first
+  when both slots are free.
+- The slice's detailed route took 66.4 minutes, while the test command ran
+  beside it (placement of the slice at four threads among its steps).
+- Each ECO round of the top ends in a detailed route of the whole top, about
+  20 minutes, and the top needs three or four rounds (run
+  ``slc_top_route_11``: four).
+- ``make signoff`` ran revision A's checks only after revision B's top was
+  signed off, although they read nothing of revision B.
+
+The last is changed in commit b051d5b: each revision's checks start as soon
+as that revision's levels are signed off and their views written, beside
+revision B's top stages. The next candidate runs with ``make -j3`` so that
+the top never waits for a slot (the third slot holds the slices' sign-off
+runs and revision B's slice, none of which takes more than a few GB), and
+with nothing else on the machine.
+
+Not checked
+-----------
+
+The top's sign-off, the flat timing of either revision and the slice output
+pins' new capacitance limits at the top (16c1110), revision B's third top
+arrangement (781d6a6), the hand-off views of the top, the manifest, and
+``make checks`` and ``make checks_b`` were not reached. No layout picture was
+drawn.
+
+The fix under trial
+-------------------
+
+The top's ECO (``flow/slc_top/eco.tcl``) now catches a detailed route that
+stops on DRT-1231, takes up the wires of every net on a cell beside a cell
+that the round moved, and beside the cell of each pin that the log names,
+and routes again, up to twice; those nets keep their guides from the first
+global route. It is being tried by resuming the third round on a copy of
+this run's build folder (``SLC_ECO_ROUNDS=3``).

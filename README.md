@@ -8,6 +8,8 @@ The picture is the routed top of run `slc_top_route_11` after its post-route ECO
 
 ## Status
 
+**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. The top's ECO now routes again with the wires beside the moved cells and that pin taken up, as revision B's change does (`flow/slc_top/eco.tcl`). The figures below are still those of the runs that each row names.
+
 Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
 
 Revision B keeps revision A's RTL, scripts and databases as they are. Its RTL and testbench changes are patches in `eco/` (`no_promote_rtl.patch`, `no_promote_tb.patch`), which `make eco-sources` applies to a copy of the sources. The change itself is a script for each level (`flow/eco/slc_slice.tcl`, `flow/eco/slc_top.tcl`) that writes the new cells by hand, once into revision A's synthesized netlist, which becomes the reference of the equivalence check, and once onto revision A's signed-off database, where only the new cells are placed and only their nets are routed (`doc/plan.rst`, Late change). The slice gains 59 cells and the top 39, against the change order's 300 and 40, and no cell of revision A moves. Revision B's sign-off configurations are `signoff/slc_slice_b.toml` and `signoff/slc_top_b.toml`, with the same limits, a `[frozen]` table and the cell bound as a goal.
@@ -18,7 +20,7 @@ The bench now checks way mask writes, and in revision B the no-promote bits, by 
 
 ### Revision A
 
-The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, still fails on four pins (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME on commit ee5d108 (20 steps passed, none failed, 23 minutes beside two sign-off runs and a detailed route); the commits after it change revision B's layout scripts, the pending list, documents and run records, and it was not run on them again.
+The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, still fails on four pins (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit 75b8678 (20 steps passed, none failed, 26 minutes beside the release candidate run's slice stages); the commits after it change `make signoff`'s order of checks, the top's ECO routing step, documents and run records, and it was not run on them again.
 
 The figures that each level's sign-off run compares with stand in `runs/signoff.csv`, written by the runs with `--record` (the top's of run `slc_top_route_11` and revision B's top of run `slc_top_b_3`; the slices' rows come from runs 10 and `slc_slice_b_1` through `scripts/signoff_figures.py`). The run records of revision A are `runs/slc_top_route_11.rst`, `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst` and `runs/slc_slice_eco_2.rst`.
 
@@ -148,5 +150,5 @@ Open (the flat timing item is the row of `signoff/pending`):
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` held 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation. On the final top of run `slc_top_route_11` its vertical tracks carry 33.8% of their capacity in signal wire over the whole height and 50.1% between 240 and 320 um, against 8.6% and 29.2% in the west half (`scripts/strip_usage.py` on the final DEF; `runs/pictures/slc_top_route_11_congestion.png`). There is no bar for it, so it is no pending row.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
-- `make signoff` has not yet run from an empty build folder with revision B in it, nor since the slice views carry the input limit. Run `slc_top_route_11` was built by make in a copy of run 10's build folder with its slice stages up to date, and its ECO's fourth round was resumed by hand. The slice's own sign-off drives its inputs with a BUFx4 and cannot assume the stated 220 ps edge (`doc/plan.rst`, Slice ports), so flat timing stands in for the slice's cells behind its pins.
+- Release 1.0: `make signoff` from an empty build folder with revision B in it has not yet run to its end. Its first candidate run stopped in the top's ECO (DRT-1231, above); it also showed that one run does not fit in a working session at `-j2` (the top's stages waited 19.8 minutes for a job slot, and revision A's checks waited for revision B's top, which commit b051d5b changes), so the next candidate runs at `-j3` with nothing beside it (`runs/release_1_0.rst`). Run `slc_top_route_11` was built by make in a copy of run 10's build folder with its slice stages up to date, and its ECO's fourth round was resumed by hand. The slice's own sign-off drives its inputs with a BUFx4 and cannot assume the stated 220 ps edge (`doc/plan.rst`, Slice ports), so flat timing stands in for the slice's cells behind its pins.
 - The top routes without the router's 30 nm V1 spacing, because its M1-to-M2 rail via arrays have 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations (`runs/slc_top_route_6.rst`). The deck finds no V1 marker of the top's own.
