@@ -160,9 +160,23 @@ drawn.
 The fix under trial
 -------------------
 
-The top's ECO (``flow/slc_top/eco.tcl``) now catches a detailed route that
-stops on DRT-1231, takes up the wires of every net on a cell beside a cell
-that the round moved, and beside the cell of each pin that the log names,
-and routes again, up to twice; those nets keep their guides from the first
-global route. It is being tried by resuming the third round on a copy of
-this run's build folder (``SLC_ECO_ROUNDS=3``).
+A first fix caught the router's error in the same session, took up the
+wires of every net on a cell beside a cell that the round had moved and
+beside the cell of the named pin (2,107 nets), and called the router again.
+Tried by resuming the third round on a copy of this run's build folder
+(``SLC_ECO_ROUNDS=3``, commit 4710947), it stopped on the same pin after 20
+minutes, as expected at a fixed thread count, took up the 2,107 nets, and
+the second route then left 66 violations (55 shorts, most of them between a
+lane net and a new net at x 48 to 50 um, beside the slices' west edges) that
+it did not work on in any of its 64 iterations (each took no time). The
+router keeps state from the stopped route, so that fix is replaced.
+
+The top's ECO now runs the repair step once more in a new session when its
+detailed route stops on DRT-1231 (``flow/common/orfs.sh``): the pins that
+the log names go in ``SLC_ECO_ACCESS_PINS``, the step repeats its repair
+(the same at a fixed thread count), and before routing it takes up the
+wires of every net on a cell beside a moved cell or beside the cell of such
+a pin (``flow/slc_top/eco.tcl``); those nets keep their guides from the
+first global route. It is being tried on the same copy, with the pin given
+at the start of the third round so that the first, stopping route is not
+repeated.

@@ -123,8 +123,22 @@ case $stage in
       cp "$build/$from.sdc" "$results/5_route.sdc"
       rm -f "$results"/5_4_eco*
       for step in extract repair; do
-        orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
-          RUN_LOG_NAME_STEM="5_4_eco_${round}_$step" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round
+        stem="5_4_eco_${round}_$step"
+        if ! orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
+          RUN_LOG_NAME_STEM="$stem" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round; then
+          # A pin that the detailed router found without an access point
+          # (DRT-1231): the repair step once more in a new session, which
+          # takes up the wires beside the moved cells and beside those pins
+          # (flow/slc_top/eco.tcl). Any other failure stops the stage.
+          pins=$(grep -o 'Pin [^ ]* does not have access point' "$work/logs/asap7/$level/base/$stem.log" \
+            | cut -d' ' -f2 | sort -u | tr '\n' ' ' || true)
+          if [ "$step" != repair ] || [ -z "$pins" ]; then
+            exit 1
+          fi
+          echo "top_eco: round $round: no access point for $pins; the repair step again"
+          SLC_ECO_ACCESS_PINS="${SLC_ECO_ACCESS_PINS:-} $pins" orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
+            RUN_LOG_NAME_STEM="${stem}_again" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round
+        fi
       done
       cp "$results/5_4_eco.odb" "$build/eco.odb"
       cp "$results/5_4_eco.sdc" "$build/eco.sdc"

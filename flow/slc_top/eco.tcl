@@ -581,11 +581,14 @@ foreach net [$block getNets] {
   }
 }
 # A pin that the old wires beside it leave without an access point stops the
-# router (DRT-1231): in the third round of the release candidate run, the scan
+# router (DRT-1231): in the third round of release candidate run 1, the scan
 # input of u_status_copy.copy_way_mask[53] 20 minutes into the detailed route,
-# on a net that the round had not touched. The router is then run again with
-# the wires of every net on a cell beside a moved cell, and beside the cell of
-# the pin that the log names, destroyed too, up to twice.
+# on a net that the round had not touched. The stage then runs this step once
+# more in a new session (flow/common/orfs.sh) with those pins in
+# SLC_ECO_ACCESS_PINS, and the wires of every net on a cell beside a moved
+# cell or beside the cell of such a pin are taken up too; those nets keep
+# their guides from the first global route. Run again in the same session
+# after the error, the router left 66 shorts that it did not work on.
 proc nets_beside {block cells} {
   set dbu [$block getDbUnitsPerMicron]
   set bin [expr {5 * $dbu}]
@@ -621,34 +624,19 @@ proc nets_beside {block cells} {
   }
   return $nets
 }
-proc pins_without_access {} {
-  set log "$::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log"
-  if {![file readable $log]} {
-    return {}
-  }
-  set f [open $log]
-  set text [read $f]
-  close $f
-  return [lsort -unique [regexp -all -inline -- {Pin \S+ does not have access point} $text]]
-}
-set attempt 0
-while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-  incr attempt
-  if {![string match *DRT-1231* $message] || $attempt > 2} {
-    error $message
-  }
+if {[info exists ::env(SLC_ECO_ACCESS_PINS)] && [string trim $::env(SLC_ECO_ACCESS_PINS)] ne ""} {
   set cells $moved
-  foreach line [pins_without_access] {
-    regexp {Pin (\S+) does} $line -> pin_name
+  foreach pin_name [split [string trim $::env(SLC_ECO_ACCESS_PINS)] " "] {
+    if {$pin_name eq ""} continue
     set cell_name [regsub {/[^/]+$} $pin_name {}]
     set cell [$block findInst $cell_name]
     if {$cell eq "NULL"} {
       set cell [$block findInst [string map {\\ {}} $cell_name]]
     }
-    if {$cell ne "NULL"} {
-      lappend cells $cell
+    if {$cell eq "NULL"} {
+      error "eco: no cell for the pin $pin_name without an access point"
     }
-    puts "eco: $line"
+    lappend cells $cell
   }
   set again 0
   dict for {name net} [nets_beside $block $cells] {
@@ -657,9 +645,9 @@ while {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -d
       incr again
     }
   }
-  # Those nets keep their guides from the first global route.
-  puts "eco: detailed routing stopped on a pin without an access point (attempt $attempt); $again more nets lose their wires"
+  puts "eco: pins without an access point before: $::env(SLC_ECO_ACCESS_PINS); $again more nets lose their wires"
 }
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter 64 -verbose 1
 foreach {net rule} $clock_rules {
   $net setNonDefaultRule $rule
 }

@@ -8,7 +8,7 @@ The picture is the routed top of run `slc_top_route_11` after its post-route ECO
 
 ## Status
 
-**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. The top's ECO now routes again with the wires beside the moved cells and that pin taken up, as revision B's change does (`flow/slc_top/eco.tcl`). The figures below are still those of the runs that each row names.
+**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. The top's ECO now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up, as revision B's change does (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`); a first fix that routed again in the same session left 66 shorts that the router did not work on, and the new one is on trial. The figures below are still those of the runs that each row names.
 
 Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
 
@@ -20,7 +20,7 @@ The bench now checks way mask writes, and in revision B the no-promote bits, by 
 
 ### Revision A
 
-The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, still fails on four pins (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit 75b8678 (20 steps passed, none failed, 26 minutes beside the release candidate run's slice stages); the commits after it change `make signoff`'s order of checks, the top's ECO routing step, documents and run records, and it was not run on them again.
+The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, still fails on four pins (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in fresh clones of commit 75b8678 (20 steps passed, none failed, 26 minutes beside the release candidate run's slice stages) and of commit 4710947 (20 passed, 24 minutes beside an ECO trial); the commits after it change the top's ECO routing step, documents and run records, and it was not run on them again.
 
 The figures that each level's sign-off run compares with stand in `runs/signoff.csv`, written by the runs with `--record` (the top's of run `slc_top_route_11` and revision B's top of run `slc_top_b_3`; the slices' rows come from runs 10 and `slc_slice_b_1` through `scripts/signoff_figures.py`). The run records of revision A are `runs/slc_top_route_11.rst`, `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst` and `runs/slc_slice_eco_2.rst`.
 
