@@ -166,7 +166,7 @@ beside the cell of the named pin (2,107 nets), and called the router again.
 Tried by resuming the third round on a copy of this run's build folder
 (``SLC_ECO_ROUNDS=3``, commit 4710947), it stopped on the same pin after 20
 minutes, as expected at a fixed thread count, took up the 2,107 nets, and
-the second route then left 66 violations (55 shorts, most of them between a
+the second route then left 66 violations (40 shorts, most of them between a
 lane net and a new net at x 48 to 50 um, beside the slices' west edges) that
 it did not work on in any of its 64 iterations (each took no time). The
 router keeps state from the stopped route, so that fix is replaced.
