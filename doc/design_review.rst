@@ -183,5 +183,15 @@ The plan was reviewed against the requirements in independent passes that had no
      - minor
      - The row is moved to the README's open items with a measured figure. The vertical tracks of the west strip's east half carry 33.9% of their capacity in signal wire over the whole height of the final top of run ``slc_top_route_10``, the west half 8.4% (``scripts/strip_usage.py``).
      - ``scripts/strip_usage.py`` on the final DEF
+   * - CL-7
+     - The top's post-route ECO had no remedy for a pin that the old wires beside it leave without an access point. Release candidate run 1 stopped in the ECO's third round on the scan input of ``u_status_copy.copy_way_mask[53]`` (DRT-1231), a pin on a net that the round had not touched, after 5 h 0 min, with neither top signed off. Revision B's change had met the same error and had been given a reroute of its neighbours; the top's ECO had not.
+     - serious
+     - The stage runs the repair step once more in a new session with the named pins, and that step takes up the wires of every net on a cell beside a moved cell or beside such a pin before routing. Routing again in the same session was tried first and left 66 violations that the router did not work on. Open until a run shows the new step through.
+     - ``runs/release_1_0.rst``; the third round resumed on a copy of the run's build folder
+   * - CL-8
+     - One ``make signoff`` from an empty folder, with both revisions in it, does not end within one working session: the top's stages waited 19.8 minutes for one of make's two job slots, and revision A's checks waited for revision B's top.
+     - moderate
+     - Each revision's checks start once its own levels are signed off (b051d5b); the next candidate runs at ``make -j3`` with nothing beside it. Open until a run shows the wall time.
+     - ``runs/release_1_0.rst``, stage times
 
 Both Murphi models end without error, as *Bakewell-SLC Murphi models* records. Bench results will be recorded with the runs.
