@@ -177,6 +177,47 @@ the log names go in ``SLC_ECO_ACCESS_PINS``, the step repeats its repair
 (the same at a fixed thread count), and before routing it takes up the
 wires of every net on a cell beside a moved cell or beside the cell of such
 a pin (``flow/slc_top/eco.tcl``); those nets keep their guides from the
-first global route. It is being tried on the same copy, with the pin given
-at the start of the third round so that the first, stopping route is not
-repeated.
+first global route. It was tried on the same copy, commit 7819533, with the pin given at the
+start of the third round (``SLC_ECO_ROUNDS=3`` and ``SLC_ECO_ACCESS_PINS``
+set by hand) so that the first, stopping route was not repeated. The round
+took up 1,144 nets of its own and 2,107 beside them, and its detailed route
+ended with no violation::
+
+   eco: pins without an access point before: u_status_copy.copy_way_mask\[53\]$_DFFE_PP_/SI; 2107 more nets lose their wires
+   eco: round met, setup 7.63 ps, hold 1.15 ps after routing
+
+The stage's own path from a stopped route to the second session (the log
+read for the pins, then the step run again) has not run yet: the trial gave
+the pin at the start.
+
+The top on that trial (``slc_top_route_12``)
+--------------------------------------------
+
+``make slc_top-final`` then wrote the top's final database on the copy (the
+views, revision B and the checks were not run there). Flat timing across
+both levels (``make slc_top-flat-timing``) and the top's whole sign-off run
+(without ``--release`` or ``--record``) read it:
+
+   =====================================  ==========================  ==========================
+   Figure                                 run ``slc_top_route_11``    this top
+   =====================================  ==========================  ==========================
+   flat setup, SS                         +2.5 ps                     +7.6 ps
+   flat hold, FF                          +5.0 ps                     +1.2 ps
+   flat pins over their slew limit (SS)   4 (worst 493.3 ps)          1 (323.0 ps, limit 320)
+   cells behind slice inputs, SS          256.9 ps at most            239.4 ps at most, 0 over
+   =====================================  ==========================  ==========================
+
+@@SIGNOFF@@
+
+The one flat pin is ``place17614/A``, the top's BUFx2 on ``p1_flush_ack``
+of slice 0, whose edge the slice's own output buffer, deep inside the slice,
+and the top wire bring to 323.0 ps at SS. The sign-off's electrical check
+finds the same cause through the slice views' new output limits: eight
+slice output pins carry more than their capacitance limit at every corner,
+worst ``u_slice0/p0_parity_error`` (32.55 fF, at most 20.98) and
+``u_slice0/p1_flush_ack`` (38.77 fF, at most 30.08). The placement stage's repair
+found 93 capacitance misses and then 13 (its logs). The ECO's
+``repair_design``, on the extracted wires, reported 17 in the first round,
+then 9 in the second and 9 again in the third, so it finds these pins and
+leaves them; why it does not buffer a net driven by a slice output is the
+next thing to read (its verbose repair lines for those nets).

@@ -145,7 +145,7 @@ The slice's ECO hands the repeater step the nets' database names too, as the top
 
 Open (the flat timing item is the row of `signoff/pending`):
 
-- Flat timing of revision A fails on four top pins fed by slice outputs, over their 320 ps at SS in the flat reading while the top's own sign-off, timed through the slice views, passes them: a top scan input 148 um from slice 2's `scan_out[0]` (493.3 ps), and the buffers behind `p1_flush_ack` of slice 3 (365.6 ps) and `p1_credit` of slice 0 (331.2 and 326.7 ps). The views' output arcs read those edges lighter than the slice's own drivers give them. The next step is a load limit on the slice views' outputs, or buffers at the top beside those pins.
+- Slice outputs into the top. The slice views now carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110), since flat timing of run `slc_top_route_11` found four top pins fed by slice outputs over 320 ps (493.3 ps at worst) that the views' output arcs read lighter. On the top that the current flow builds on those views (run `slc_top_route_12`: release candidate run 1, its ECO's third round resumed on a copy with the new access-point step, `runs/release_1_0.rst`), flat timing finds one such pin left, `place17614/A` behind `p1_flush_ack` of slice 0 at 323.0 ps against 320 (SS), and the top's sign-off fails `electrical` on eight slice output pins over their new limit (worst `u_slice0/p0_parity_error`, 32.55 fF against 20.98). The ECO's `repair_design` reports those misses in every round and leaves them; why is the next thing to read. Both are rows of `signoff/pending`.
 - Revision B's `cfg_no_promote` reaches the slices with slow edges (776.0 ps at slice 0 in the flat reading of run `slc_top_b_2`), against the 220 ps that the slice views now state. Each bit's INVx13 beside its CTRL register drives 490 um of wire to the four slices. The change order allows 40 cells at the top and the change uses 39. A trial with two INVx6 per bit, halfway between the pins of each pair of slices, with the ring copy on the register's QN (still 39 cells), brought the slice pins to 223 to 281 ps but left the register's QN at up to 438 ps at its four loads (`runs/slc_top_route_11.rst`). A driver for each pair of slices and a repeater toward the copy for every bit take 43 cells or more, so meeting both bars needs a change order that allows more cells at the top.
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` held 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation. On the final top of run `slc_top_route_11` its vertical tracks carry 33.8% of their capacity in signal wire over the whole height and 50.1% between 240 and 320 um, against 8.6% and 29.2% in the west half (`scripts/strip_usage.py` on the final DEF; `runs/pictures/slc_top_route_11_congestion.png`). There is no bar for it, so it is no pending row.
