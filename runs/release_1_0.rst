@@ -151,11 +151,13 @@ with nothing else on the machine.
 Not checked
 -----------
 
-The top's sign-off, the flat timing of either revision and the slice output
-pins' new capacitance limits at the top (16c1110), revision B's third top
-arrangement (781d6a6), the hand-off views of the top, the manifest, and
-``make checks`` and ``make checks_b`` were not reached. No layout picture was
-drawn.
+In the run itself, the top's sign-off, the flat timing of either revision,
+revision B's third top arrangement (781d6a6), the hand-off views of the top,
+the manifest, and ``make checks`` and ``make checks_b`` were not reached.
+The trial below ran revision A's top on to its final stage, its sign-off and
+its flat timing by hand on a copy; revision B's top, the top's views, the
+manifest and the other scripts of the checks were not run there either, and
+no layout picture was drawn.
 
 The fix under trial
 -------------------
@@ -207,7 +209,24 @@ both levels (``make slc_top-flat-timing``) and the top's whole sign-off run
    cells behind slice inputs, SS          256.9 ps at most            239.4 ps at most, 0 over
    =====================================  ==========================  ==========================
 
-@@SIGNOFF@@
+The whole sign-off run ended::
+
+   SIGNOFF FAIL slc_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+   =====================================  ==========================  ==========================
+   Figure (sign-off)                      run ``slc_top_route_11``    this top
+   =====================================  ==========================  ==========================
+   setup, func, SS                        +9.5 ps                     +7.6 ps
+   hold, func, FF / TT / SS               +5.0 / +11.6 / +25.4 ps     +1.2 / +10.5 / +20.1 ps
+   setup / hold, shift (SS / FF)          +27.4 / +5.0 ps             +70.4 / +1.2 ps
+   cells placed; cell area                35,319; 4,233.5 um2         35,265; 4,231.0 um2
+   static IR drop (worst rail)            0.90%                       0.90%
+   clock-pin slew                         50.5 ps                     50.2 ps
+   electrical                             pass                        fail (8 slice output pins)
+   =====================================  ==========================  ==========================
+
+``record`` passed against the figures of run 11 (20 items); drc, lvs, bench,
+mutants and coverage passed.
 
 The one flat pin is ``place17614/A``, the top's BUFx2 on ``p1_flush_ack``
 of slice 0, whose edge the slice's own output buffer, deep inside the slice,
@@ -219,5 +238,9 @@ worst ``u_slice0/p0_parity_error`` (32.55 fF, at most 20.98) and
 found 93 capacitance misses and then 13 (its logs). The ECO's
 ``repair_design``, on the extracted wires, reported 17 in the first round,
 then 9 in the second and 9 again in the third, so it finds these pins and
-leaves them; why it does not buffer a net driven by a slice output is the
-next thing to read (its verbose repair lines for those nets).
+leaves them: its progress table in the third round counts 9 capacitance
+misses from start to end with no buffer inserted and no cell resized. The
+likely next step is to give those nets a buffer beside the slice pin in the
+ECO's own repeater step (``flow/scripts/slew_repeaters.tcl``, which already
+splits slow nets), with the views' capacitance limit as its trigger; it has
+not been tried.

@@ -82,4 +82,4 @@ slc_top_route_11,slc_top,final,69e42b5,9.5,0.0,5.0,0,0,4233.5,35319,top rebuilt 
 slc_top_b_3,slc_top,final,7564687,17.0,0.0,-4.0,0,0,,,revision B (39 cells, none moved) on the top of slc_top_route_11; ECO reroutes the nets of every cell beside a cell on a changed net (3094 nets) after DRT-1231 twice; sign-off with --record FAIL: electrical (13 cfg_no_promote slice pins over 220 ps, 980.2 ps) and hold -4.0 ps at FF on one scan input; 28 other checks pass
 slc_slice_route_12,slc_slice,final,75b8678,9.4,0.0,8.1,0,0,6569.9,44403,release candidate run 1 (make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from an empty build folder on a new machine): eco.odb final.v and final.def identical to slc_slice_route_10 (MD5); release sign-off SIGNOFF PASS (28 checks)
 slc_slice_b_2,slc_slice,final,75b8678,6.9,0.0,8.1,0,0,6576.5,44462,release candidate run 1: revision B's slice (59 cells added); release sign-off SIGNOFF PASS (29 checks)
-slc_top_route_12,slc_top,eco,75b8678,-3.2,,4.9,0,,,,release candidate run 1: routed top -149.4/-19.2 ps; ECO rounds 1 and 2 after routing -77.3/-53.5 and -3.2/+4.9 ps; round 3 stopped in detailed routing (DRT-1231 on u_status_copy.copy_way_mask[53] SI); no final database and no sign-off; slack figures are the ECO's own extraction
+slc_top_route_12,slc_top,final,4cfa1b9,7.6,0.0,1.2,0,0,4231.0,35265,release candidate run 1's top: routed -149.4/-19.2 ps; ECO rounds 1 and 2 after routing -77.3/-53.5 and -3.2/+4.9 ps; round 3 stopped on DRT-1231 in the run and was resumed by hand on a copy with the new access-point step (SLC_ECO_ACCESS_PINS given): +7.6/+1.2 ps; final by make on the copy; whole sign-off (no --record) FAIL on electrical only: 8 slice output pins over the views' capacitance limit (u_slice0/p0_parity_error 32.55 fF against 20.98); flat timing 1 pin over 320 ps (place17614/A 323.0 ps)

@@ -8,7 +8,7 @@ The picture is the routed top of run `slc_top_route_11` after its post-route ECO
 
 ## Status
 
-**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. The top's ECO now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up, as revision B's change does (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`); a first fix that routed again in the same session left 66 shorts that the router did not work on, and the new one is on trial. The figures below are still those of the runs that each row names.
+**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. The top's ECO now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up, as revision B's change does (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`); a first fix that routed again in the same session left 66 shorts that the router did not work on. Given the pin at the start of the third round on a copy of the run's build folder, the new step routed with no violation, and that top (run `slc_top_route_12`) passed 29 checks of its whole sign-off and failed `electrical` on eight slice output pins over the views' new capacitance limit (see Open). The figures below are still those of the runs that each row names.
 
 Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
 
