@@ -244,3 +244,18 @@ likely next step is to give those nets a buffer beside the slice pin in the
 ECO's own repeater step (``flow/scripts/slew_repeaters.tcl``, which already
 splits slow nets), with the views' capacitance limit as its trigger; it has
 not been tried.
+
+Revision B: a probe of the top change's cell count
+--------------------------------------------------
+
+Revision B's third top arrangement was not reached in this run. Separately,
+a bit-parallel random simulation of the synthesized top (4,096 vectors, the
+ring frame held to this node's window) looked for nets of revision A that
+the change could reuse. Existing nets give OR(``ring_in_addr[1:0]``) and
+OR(``ring_in_addr[7:2]``), so the change's read decode of CTRL (two OR4 and
+an OR3 beside the ring's ``pass`` term) could be one OR3, two cells fewer
+(37 of 40). No net gives the load decode of CTRL or a positive capture term
+of the status copy. Three spare cells are still one short of a repeater for
+each of the four bits, so the finding does not settle the conflict between
+the change order's 40 cells and the 220 ps at every slice pin; it has not
+been written into ``flow/eco/slc_top.tcl``.
