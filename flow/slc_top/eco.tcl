@@ -302,91 +302,82 @@ proc slew_rep_halves {sinks dx dy} {
 }
 slew_repeaters $still_weak $slew_target 20 60 BUFx4_ASAP7_75t_R
 
-# Slice outputs over their capacitance limit
-# The slice views limit each output pin to its own capacitance plus the 5 fF
-# that the slice's constraints assume beyond it (SLICE_OUTPUT_LOAD_FF), since
-# some of the slice's output buffers sit 130 um inside it. On the top of run
-# slc_top_route_12 sign-off found eight slice output pins over that limit
-# (u_slice0/p0_parity_error 32.55 fF against 20.98), and flat timing read
-# 323.0 ps at place17614/A behind p1_flush_ack of slice 0. repair_design
-# counted those nets in every round and put in no buffer: it buffers along a
-# net's estimated tree, which a net driven by a block pin on extracted wires
-# does not get here (EST-0027). Each such pin gets a BUFx4 of its own just
-# outside the slice's edge beside the pin; the pin then drives only the
-# buffer's input over a wire of a few um, and the buffer drives the net's
-# old loads, whose name stays. The repairs below may not take such a buffer
-# out or resize it, in this round or a later one.
-proc capacitance_violators {} {
-  sta::redirect_string_begin
-  report_check_types -max_capacitance -violators -no_line_splits
-  set text [sta::redirect_string_end]
-  set found {}
-  foreach line [split $text "\n"] {
-    set line [string trim $line]
-    if {$line eq "" || $line eq "max capacitance" || [regexp {^-+$} $line]
-        || [regexp {^Pin\s+Limit\s+Cap\s+Slack$} $line]} continue
-    if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> pin limit cap slack]} {
-      lappend found [list $pin $limit $cap]
-      continue
-    }
-    error "eco: unparsed line in the capacitance report: $line"
-  }
-  return $found
-}
-# From the fourth round on, a new net here stops the repair below with
-# EST-0104 (inconsistent parasitics state), as in a trial on the top of run
-# slc_top_route_12, so those rounds only list such pins.
+# Slice outputs near their capacitance limit
+# The slice views limit each output pin to its own capacitance plus the load
+# that the slice's constraints assume beyond it (SLC_SLICE_OUTPUT_LOAD_FF),
+# since some of the slice's output buffers sit 130 um inside it. On the top
+# of run slc_top_route_12 sign-off found eight slice output pins over that
+# limit (u_slice0/p0_parity_error 32.55 fF against 20.98), and flat timing
+# read 323.0 ps at place17614/A behind p1_flush_ack of slice 0.
+# repair_design counted those nets in every round and put in no buffer: it
+# buffers along a net's estimated tree, which a net driven by a block pin on
+# extracted wires does not get here (EST-0027). A pin whose load beyond its
+# own capacitance comes within 1 fF of the limit gets a BUFx4 just outside
+# the slice's edge beside it; the pin then drives only the buffer's input
+# over a wire of a few um, and the buffer drives the net's old loads, whose
+# name stays. With no margin, a round that buffered the eight pins left
+# u_slice3/p0_flush_ack at 25.35 fF against 25.1 at sign-off, 0.25 fF over,
+# which the ECO's own extraction had read under the limit. The repairs
+# below may not take such a buffer out or resize it, in this round or a
+# later one. From the fourth round on, a new net here stops repair_design
+# with EST-0104 (inconsistent parasitics state), so those rounds only list
+# such pins.
+set out_load_limit [expr {$::env(SLC_SLICE_OUTPUT_LOAD_FF) - 1.0}]
 set out_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set out_buffers {}
 set out_index 0
-foreach entry [capacitance_violators] {
-  lassign $entry pin_name limit cap
-  if {$late_round} {
-    puts "eco: capacitance over the limit at $pin_name ($cap fF against $limit); no buffer from the fourth round on"
-    continue
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "slc_slice"} continue
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set port [$pin liberty_port]
+    set load 0
+    foreach scene_name [sta::scenes] {
+      set scene [sta::find_scene $scene_name]
+      set beyond [expr {([sta::Net_capacitance $net $scene max] - [sta::LibertyPort_capacitance $port $scene max]) * 1e15}]
+      set load [expr {max($load, $beyond)}]
+    }
+    if {$load <= $out_load_limit} continue
+    set pin_name [get_full_name $pin]
+    if {$late_round} {
+      puts [format "eco: slice output %s drives %.2f fF beyond its own pin; no buffer from the fourth round on" $pin_name $load]
+      continue
+    }
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
+      error "eco: $pin_name is not an output of [$inst getName]"
+    }
+    set db_net [$iterm getNet]
+    if {[$db_net getSigType] ne "SIGNAL"} continue
+    lassign [slew_rep_location $iterm] px py
+    set box [$inst getBBox]
+    # the slice edge nearest the pin
+    set width [$out_master getWidth]
+    set height [$out_master getHeight]
+    set gap [expr {$dbu / 2}]
+    set sides [list \
+      [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] [expr {$py - $height / 2}]] \
+      [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] [expr {$py - $height / 2}]] \
+      [list [expr {$py - [$box yMin]}] [expr {$px - $width / 2}] [expr {[$box yMin] - $gap - $height}]] \
+      [list [expr {[$box yMax] - $py}] [expr {$px - $width / 2}] [expr {[$box yMax] + $gap}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] edge_d bx by
+    while {[$block findInst slice_out_buf_$out_index] ne "NULL"} {
+      incr out_index
+    }
+    set name slice_out_buf_$out_index
+    set buffer [odb::dbInst_create $block $out_master $name]
+    set stub [odb::dbNet_create $block "${name}_in"]
+    $iterm disconnect
+    $iterm connect $stub
+    [$buffer findITerm A] connect $stub
+    [$buffer findITerm Y] connect $db_net
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    lappend out_buffers $buffer
+    puts [format "eco: slice output %s drives %.2f fF beyond its own pin; %s beside it at (%.1f, %.1f) um drives net %s" \
+      $pin_name $load $name [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] [$db_net getName]]
   }
-  set pin [get_pins -quiet $pin_name]
-  if {$pin eq ""} {
-    puts "eco: capacitance over the limit at $pin_name ($cap fF against $limit), not a cell pin; left to the repair"
-    continue
-  }
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {![[$inst getMaster] isBlock]} {
-    puts "eco: capacitance over the limit at $pin_name ($cap fF against $limit); left to the repair"
-    continue
-  }
-  set iterm [$inst findITerm [get_property $pin lib_pin_name]]
-  if {$iterm eq "NULL" || ![$iterm isOutputSignal]} {
-    error "eco: $pin_name is not an output of [$inst getName]"
-  }
-  set net [$iterm getNet]
-  lassign [slew_rep_location $iterm] px py
-  set box [$inst getBBox]
-  # the slice edge nearest the pin
-  set width [$out_master getWidth]
-  set height [$out_master getHeight]
-  set gap [expr {$dbu / 2}]
-  set sides [list \
-    [list [expr {$px - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] [expr {$py - $height / 2}]] \
-    [list [expr {[$box xMax] - $px}] [expr {[$box xMax] + $gap}] [expr {$py - $height / 2}]] \
-    [list [expr {$py - [$box yMin]}] [expr {$px - $width / 2}] [expr {[$box yMin] - $gap - $height}]] \
-    [list [expr {[$box yMax] - $py}] [expr {$px - $width / 2}] [expr {[$box yMax] + $gap}]]]
-  lassign [lindex [lsort -integer -index 0 $sides] 0] edge_d bx by
-  while {[$block findInst slice_out_buf_$out_index] ne "NULL"} {
-    incr out_index
-  }
-  set name slice_out_buf_$out_index
-  set buffer [odb::dbInst_create $block $out_master $name]
-  set stub [odb::dbNet_create $block "${name}_in"]
-  $iterm disconnect
-  $iterm connect $stub
-  [$buffer findITerm A] connect $stub
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $bx $by
-  $buffer setPlacementStatus PLACED
-  lappend out_buffers $buffer
-  puts [format "eco: slice output %s at %s fF against %s; %s beside it at (%.1f, %.1f) um drives net %s" \
-    $pin_name $cap $limit $name [expr {$bx / double($dbu)}] [expr {$by / double($dbu)}] [$net getName]]
 }
 puts "eco: [llength $out_buffers] slice output buffers added"
 # those of earlier rounds too

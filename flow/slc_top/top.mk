@@ -97,9 +97,9 @@ slc_top-eco: slc_top-route
 	  --output $(TOP)/eco.odb \
 	  $(addprefix --input ,$(TOP)/route.odb $(TOP)/route.sdc $(TOP_CONFIG) $(TOP_SLICE_VIEWS) $(FLOW_COMMON) \
 	    flow/slc_top/eco.tcl flow/slc_top/set_rc.tcl flow/scripts/clock_groups.tcl flow/scripts/slew_repeaters.tcl) \
-	  --setting "dont_use=$(DONT_USE_LAYOUT)" \
+	  --setting "dont_use=$(DONT_USE_LAYOUT)" --setting "output_load=$(SLICE_OUTPUT_LOAD_FF)" \
 	  --input-section flow/common/orfs.sh:top_eco \
-	  -- flow/common/orfs.sh slc_top top_eco
+	  -- env SLC_SLICE_OUTPUT_LOAD_FF=$(SLICE_OUTPUT_LOAD_FF) flow/common/orfs.sh slc_top top_eco
 
 slc_top-final: slc_top-eco
 	$(STAGE) --name $@ --stamp $(TOP)/final.hash \
