@@ -139,7 +139,6 @@ slc_slice-views: slc_slice-final
 	  --input-section flow/common/orfs.sh:views \
 	  -- sh -c 'flow/common/orfs.sh slc_slice views && \
 	    $(PYTHON) scripts/view_pin_limits.py --limit $(SLICE_INPUT_SLEW_PS) --output-load $(SLICE_OUTPUT_LOAD_FF) $(addprefix $(SLICE_VIEWS)/slc_slice,_slow.lib _typical.lib _fast.lib)'
-	$(MAKE) --no-print-directory slc_slice-handoff
 
 # Hand-off SDC of each mode and corner, in plain SDC with every port delay a
 # number (scripts/write_handoff_sdc.tcl), so that it reads without the
@@ -156,7 +155,10 @@ write_handoff = sh -c 'mkdir -p $(2)/handoff && for mode in func shift; do for c
   done; done'
 
 .PHONY: slc_slice-handoff slc_slice-handoff-check slc_slice-handoff-break
-slc_slice-handoff:
+# The slice's hand-off SDC is a target of its own rather than the last step
+# of its views, which the top's synthesis waits for: in release candidate
+# run 1 the top waited 6.7 minutes for it.
+slc_slice-handoff: slc_slice-views
 	$(STAGE) --name $@ --stamp $(SLICE)/handoff.hash \
 	  $(addprefix --output ,$(call handoff_sdc,slc_slice,$(SLICE))) \
 	  $(addprefix --input ,$(SLICE)/final.odb $(SLICE)/final.spef constraints/slc_slice.func.sdc \
@@ -239,7 +241,7 @@ include flow/eco/eco.mk
 # every miss; the target fails at the end if any verdict is FAIL.
 SIGNOFF_RUN = signoff-run-slc_slice signoff-run-slc_top signoff-run-slc_slice_b signoff-run-slc_top_b
 SIGNOFF_NAMES = slc_slice slc_top slc_slice_b slc_top_b
-signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views checks-run checks_b-run
+signoff: slc_slice-views slc_slice-handoff slc_slice_b-handoff $(SIGNOFF_RUN) slc_top-views slc_top_b-views checks-run checks_b-run
 	@status=0; \
 	for run in checks checks_b; do \
 	  test "$$(cat build/$$run.status 2>/dev/null)" = 0 || { echo "signoff: make $$run failed"; status=1; }; \
@@ -257,10 +259,10 @@ signoff: slc_slice-views $(SIGNOFF_RUN) slc_top-views slc_top_b-views checks-run
 # stages. Each writes its status for the verdict above and runs every script
 # even after a miss (make -k).
 .PHONY: checks-run checks_b-run
-checks-run: signoff-run-slc_slice signoff-run-slc_top slc_slice-views slc_top-views
+checks-run: signoff-run-slc_slice signoff-run-slc_top slc_slice-handoff slc_top-views
 	@rm -f build/checks.status
 	$(MAKE) --no-print-directory -k -j1 checks; echo $$? > build/checks.status
-checks_b-run: signoff-run-slc_slice_b signoff-run-slc_top_b slc_slice_b-views slc_top_b-views
+checks_b-run: signoff-run-slc_slice_b signoff-run-slc_top_b slc_slice_b-handoff slc_top_b-views
 	@rm -f build/checks_b.status
 	$(MAKE) --no-print-directory -k -j1 checks_b; echo $$? > build/checks_b.status
 

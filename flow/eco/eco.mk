@@ -63,11 +63,10 @@ slc_slice_b-views: slc_slice_b-final
 	  --input-section flow/common/orfs.sh:views \
 	  -- sh -c 'env SLC_BUILD=$(SLC_ROOT)/$(SLICE_B) flow/common/orfs.sh slc_slice views && \
 	    $(PYTHON) scripts/view_pin_limits.py --limit $(SLICE_INPUT_SLEW_PS) --output-load $(SLICE_OUTPUT_LOAD_FF) $(addprefix $(SLICE_B_VIEWS)/slc_slice,_slow.lib _typical.lib _fast.lib)'
-	$(MAKE) --no-print-directory slc_slice_b-handoff
 
 # Hand-off SDC of each mode and corner, and its read-back (see slc_slice-handoff)
 .PHONY: slc_slice_b-handoff slc_slice_b-handoff-check slc_top_b-handoff slc_top_b-handoff-check
-slc_slice_b-handoff:
+slc_slice_b-handoff: slc_slice_b-views
 	$(STAGE) --name $@ --stamp $(SLICE_B)/handoff.hash \
 	  $(addprefix --output ,$(call handoff_sdc,slc_slice,$(SLICE_B))) \
 	  $(addprefix --input ,$(SLICE_B)/final.odb $(SLICE_B)/final.spef constraints/slc_slice.func.sdc \
