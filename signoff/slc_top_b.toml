@@ -48,6 +48,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched by location after global placement"
 
+# The change stores the ring copy of the no-promote bits inverted
+# (u_status_copy.copy_no_promote_n in the layout), so that the copy's QN
+# feeds the ring read through one AO21 a bit and the change keeps within its
+# 40 cells. equiv proves those registers against the reference netlist,
+# which holds the same cells; against the RTL, what they feed rests on the
+# random runs.
+[[retimed]]
+registers = ["u_status_copy.copy_no_promote*"]
+reason = "the late change stores the ring copy of CTRL[11:8] inverted, so that its QN serves the ring read"
+
 # hardened slice, from the slice flow
 [[macro]]
 name = "slc_slice"

@@ -166,4 +166,4 @@ checks_b-scan:
 	$(PYTHON) scripts/scan_shift.py --slice $(SLICE_B)/final.v --top $(TOP_B)/final.v --out build/scan/slc_top_b --jobs $(NUM_CORES)
 checks_b-flat:
 	TOP_NETLIST=$(TOP_B)/final.v SLICE_NETLIST=$(SLICE_B)/final.v TOP_SPEF=$(TOP_B)/final.spef \
-	  SLICE_SPEF=$(SLICE_B)/final.spef scripts/flat_timing.sh $(TOP_B)/flat $(NUM_CORES)
+	  SLICE_SPEF=$(SLICE_B)/final.spef scripts/flat_timing.sh $(TOP_B)/flat $(FLAT_JOBS)

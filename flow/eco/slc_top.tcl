@@ -62,16 +62,41 @@ foreach {first second} $pin_rows {
   lappend driver_points [list [list [lindex $first 0] [lindex $second 0]] $x $y]
 }
 
-# Core registers nearest the middle of the two driver points, on the core
-# clock's leaves, for the CTRL[11:8] registers to join
+# The driver point nearer the ring copies, which take that inverter's output
+set mask_copy [inst {u_status_copy.copy_way_mask\[0\]$_DFFE_PP_}]
+lassign [$mask_copy getLocation] copy_x copy_y
+set near_pair 1
+if {!$::eco_netlist} {
+  set near_d -1
+  set pair 0
+  foreach point $driver_points {
+    lassign $point slices x y
+    set d [expr {abs($x - $copy_x) + abs($y - $copy_y)}]
+    if {$near_d < 0 || $d < $near_d} {
+      set near_d $d
+      set near_pair $pair
+    }
+    incr pair
+  }
+}
+
+# Core registers on the core clock's leaves, for the CTRL[11:8] registers to
+# join, nearest the point a third of the way from the far pair's driver
+# point to the near pair's. The register's QN then runs about as far to the
+# far inverter as to the near pair's repeater, which is halfway to that
+# inverter. With the register halfway between the pairs (run slc_top_b_6),
+# its 160 um to the far inverters read up to 454.9 ps there at SS, while the
+# near inverters behind their repeaters read 165.0 ps at most.
 set neighbours {}
 if {$::eco_netlist} {
   for {set bit 0} {$bit < 4} {incr bit} {
     lappend neighbours [list [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"] 0]
   }
 } else {
-  set middle_x [expr {([lindex $driver_points 0 1] + [lindex $driver_points 1 1]) / 2}]
-  set middle_y [expr {([lindex $driver_points 0 2] + [lindex $driver_points 1 2]) / 2}]
+  set far_point [lindex $driver_points [expr {1 - $near_pair}]]
+  set near_point [lindex $driver_points $near_pair]
+  set middle_x [expr {(2 * [lindex $far_point 1] + [lindex $near_point 1]) / 3}]
+  set middle_y [expr {(2 * [lindex $far_point 2] + [lindex $near_point 2]) / 3}]
   set core_leaf [[pin_net [inst {u_config.captured_data\[8\]$_DFFE_PP_}] CLK] getName]
   regsub {^clknet_leaf_[0-9]+_} $core_leaf {} core_clock
   foreach cell [$block getInsts] {
@@ -90,10 +115,12 @@ if {[llength $neighbours] != 4} {
 # CTRL[11:8]
 # Next state run & (load ? data : no_promote), as OAI22 of the inverted
 # load and hold terms with the data flop's QN and the register's own QN.
-# The register stands halfway between the two pairs of slices, so that its
-# QN reaches both inverters and the ring copy over about 180 um each way;
-# beside CTRL it had 330 um to the farthest and read 437 ps there.
-set no_promote_n {}
+# The register's QN feeds the far pair's inverter directly and the near
+# pair's through a repeater halfway, and the ring copies take the near
+# inverter's output. With the QN on both inverters and the copies (about
+# 560 um of wire, run slc_top_b_5), the inverters' inputs read up to
+# 518.5 ps at SS.
+set no_promote {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set data [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"]
   set register [add_register "u_config.no_promote\\\[$bit\\\]\$_SDFFE_PN0P_" [lindex $neighbours $bit 0]]
@@ -105,32 +132,41 @@ for {set bit 0} {$bit < 4} {incr bit} {
   set next [gate OAI22x1_ASAP7_75t_R "eco_no_promote_next$bit" $x $y \
     [list A1 $load A2 [pin_net $data QN] B1 $hold B2 $register_qn]]
   connect $register D $next
-  lappend no_promote_n $register_qn
 
   # One inverter for each pair of slices, between their pins: a single
   # driver for all four reached the farthest pin at 980 ps over 490 um of
   # wire (run slc_top_b_3). INVx8 rather than INVx13 keeps the register's
   # QN lighter.
+  lassign [$register getLocation] register_x register_y
   set pair 0
   foreach point $driver_points {
     lassign $point slices x y
+    set feed $register_qn
+    if {$pair == $near_pair} {
+      set name "eco_no_promote_repeater$bit"
+      set feed [gate BUFx4_ASAP7_75t_R $name [expr {($register_x + $x) / 2}] [expr {($register_y + $y) / 2}] \
+        [list A $register_qn]]
+      lappend ::eco_anchored $name
+    }
     set name "eco_no_promote$bit\_$pair"
-    set output [gate INVx8_ASAP7_75t_R $name $x $y [list A $register_qn]]
+    set output [gate INVx8_ASAP7_75t_R $name $x $y [list A $feed]]
     lappend ::eco_anchored $name
     foreach slice $slices {
       [[inst $slice] findITerm "cfg_no_promote\[$bit\]"] connect $output
+    }
+    if {$pair == $near_pair} {
+      lappend no_promote $output
     }
     incr pair
   }
 }
 
 # Ring copy
-# Next state capture ? no_promote : copy, as AOI22 of the capture terms with
-# the CTRL register's QN and the copy's own QN. The capture term is that of
+# Each copy holds the inverted bit, so that its QN is the bit itself: next
+# state capture ? !no_promote : copy, as AOI22 of the capture terms with the
+# near inverter's output and the copy's own QN. The capture term is that of
 # the way mask copy, whose next state is OA21(way_mask, capture_n,
-# NAND2(QN, capture_n)). The copies take the CTRL register's QN, which runs
-# past the northern pair's inverter to them.
-set mask_copy [inst {u_status_copy.copy_way_mask\[0\]$_DFFE_PP_}]
+# NAND2(QN, capture_n)).
 set mask_next [driver [pin_net $mask_copy D]]
 expect_master $mask_next OA21*
 set capture_n [pin_net $mask_next A2]
@@ -138,24 +174,22 @@ set mask_hold [driver [pin_net $mask_next B]]
 expect_master $mask_hold NAND2*
 lassign [$mask_copy getLocation] x y
 set capture [gate INVx1_ASAP7_75t_R eco_copy_capture $x $y [list A $capture_n]]
-set copy_n {}
-set copy_next {}
+set copy {}
 for {set bit 0} {$bit < 4} {incr bit} {
   set neighbour [inst "u_status_copy.copy_way_mask\\\[[expr {$bit + 1}]\\\]\$_DFFE_PP_"]
-  set register [add_register "u_status_copy.copy_no_promote\\\[$bit\\\]\$_DFFE_PP_" $neighbour]
+  set register [add_register "u_status_copy.copy_no_promote_n\\\[$bit\\\]\$_DFFE_PP_" $neighbour]
   set register_qn [pin_net $register QN]
   lassign [$neighbour getLocation] x y
   set next [gate AOI22x1_ASAP7_75t_R "eco_copy_no_promote_next$bit" $x $y \
-    [list A1 $capture A2 [lindex $no_promote_n $bit] B1 $capture_n B2 $register_qn]]
+    [list A1 $capture A2 [lindex $no_promote $bit] B1 $capture_n B2 $register_qn]]
   connect $register D $next
-  lappend copy_n $register_qn
-  lappend copy_next "eco_copy_no_promote_next$bit"
+  lappend copy $register_qn
 }
 
 # Ring read of CTRL[11:8]
 # ring_out_data's next state is AO21(ring_in_data, pass, read_word & !pass);
-# the read of CTRL ORs in copy & !pass & (index == 0), as a NOR2 of the
-# copy's QN with the inverted read term.
+# the read of CTRL ORs in copy & !pass & (index == 0), as one AO21 of the
+# read term with the copy's QN.
 set out8 [inst {u_ring_node.ring_out_data\[8\]$_DFF_P_}]
 set out_next [driver [pin_net $out8 D]]
 expect_master $out_next AO21*
@@ -169,14 +203,13 @@ set index_low [gate OR4x1_ASAP7_75t_R eco_ctrl_index_low $x $y \
   [list A [lindex $index 0] B [lindex $index 1] C [lindex $index 2] D [lindex $index 3]]]
 set index_high [gate OR4x1_ASAP7_75t_R eco_ctrl_index_high $x $y \
   [list A [lindex $index 4] B [lindex $index 5] C [lindex $index 6] D [lindex $index 7]]]
-set read_ctrl_n [gate OR3x1_ASAP7_75t_R eco_ctrl_read_n $x $y [list A $pass B $index_low C $index_high]]
+set read_ctrl [gate NOR3x1_ASAP7_75t_R eco_ctrl_read $x $y [list A $pass B $index_low C $index_high]]
 for {set bit 0} {$bit < 4} {incr bit} {
   set out [inst "u_ring_node.ring_out_data\\\[[expr {$bit + 8}]\\\]\$_DFF_P_"]
   set old_next [pin_net $out D]
   [$out findITerm D] disconnect
   lassign [$out getLocation] x y
-  set read_bit [gate NOR2x1_ASAP7_75t_R "eco_ring_read$bit" $x $y [list A $read_ctrl_n B [lindex $copy_n $bit]]]
-  set next [gate OR2x2_ASAP7_75t_R "eco_ring_out_data$bit" $x $y [list A $old_next B $read_bit]]
+  set next [gate AO21x2_ASAP7_75t_R "eco_ring_out_data$bit" $x $y [list A1 $read_ctrl A2 [lindex $copy $bit] B $old_next]]
   connect $out D $next
 }
 

@@ -154,5 +154,10 @@ slc_top-report: slc_top-place
 
 # Flat timing across the top and the four slice copies, on the final
 # netlists and extracted wires of both levels, one corner and mode a session
+# Each session holds about 4.1 GB and takes about 5 minutes at SS: with six
+# at once beside revision B's top ECO (about 23 GB) in make signoff, the
+# machine's 47 GB would run out, as it did for that ECO beside a sign-off run
+# and flat timing at four sessions.
+FLAT_JOBS ?= 3
 slc_top-flat-timing:
-	scripts/flat_timing.sh $(TOP)/flat $(NUM_CORES)
+	scripts/flat_timing.sh $(TOP)/flat $(FLAT_JOBS)
