@@ -193,5 +193,10 @@ The plan was reviewed against the requirements in independent passes that had no
      - moderate
      - Each revision's checks start once its own levels are signed off (b051d5b); the next candidate runs at ``make -j3`` with nothing beside it. Open until a run shows the wall time.
      - ``runs/release_1_0.rst``, stage times
+   * - CL-9
+     - The top left slice outputs over the capacitance limit that the slice views carry, the pin's own capacitance plus the 5 fF of the slice's constraints. On the top of run ``slc_top_route_12`` sign-off found eight such pins (``u_slice0/p0_parity_error`` 32.55 fF against 20.98), and flat timing read 323.0 ps at the top buffer behind ``p1_flush_ack`` of slice 0. The ECO's ``repair_design`` counted them and inserted nothing, since a net driven by a block pin gets no estimated tree on extracted wires.
+     - serious
+     - The top's ECO measures each slice output's load beyond its own pin and gives a pin within 1 fF of the limit a BUFx4 just outside the slice beside it. On a copy of run 12 (run ``slc_top_route_13``) nine pins got one, sign-off's electrical check and flat timing found no pin over its limit, and every other check of the whole sign-off passed. Open until a ``make signoff`` from an empty folder shows it.
+     - ``signoff`` electrical at the top, ``make slc_top-flat-timing``, ``runs/slc_top_route_13.rst``
 
 Both Murphi models end without error, as *Bakewell-SLC Murphi models* records. Bench results will be recorded with the runs.

@@ -197,7 +197,7 @@ Each level of each revision is handed over from its build folder (``build/slc_sl
      - any
    * - SDC
      - ``views/DESIGN.MODE.CORNER.sdc``
-     - ``LEVEL-handoff``, run last by ``LEVEL-views``
+     - ``LEVEL-handoff``, run last by ``LEVEL-views`` at the top and after the views in the slice
      - SS, TT, FF
      - ``func``, ``shift``
 

@@ -259,3 +259,23 @@ of the status copy. Three spare cells are still one short of a repeater for
 each of the four bits, so the finding does not settle the conflict between
 the change order's 40 cells and the 220 ps at every slice pin; it has not
 been written into ``flow/eco/slc_top.tcl``.
+
+After the run
+-------------
+
+The slice output pins are buffered by the top's ECO since 7ecbb0b, and the
+resumed third round on a copy of this run's folder passed the top's whole
+sign-off but for the emptied pending row (``runs/slc_top_route_13.rst``).
+Revision B's top change was rearranged twice on the same copy
+(``runs/slc_top_b_5.rst``). Two causes of a long or failing run were found
+on those copies and changed for the next candidate:
+
+- Memory. Revision B's top change (22.6 GB at its detailed route) was killed
+  by the kernel's out-of-memory handler while the top's whole sign-off and
+  flat timing at four sessions ran beside it. Each flat timing session holds
+  about 4.1 GB for about 5 minutes, and ``make signoff`` passed
+  ``NUM_CORES`` as its number of sessions, six at once at 8. Flat timing
+  now runs ``FLAT_JOBS`` sessions at once (3).
+- Waiting. The slice's hand-off SDC (6.7 minutes) was the last step of its
+  views, which the top's synthesis waits for. It is now a target of its own
+  that ``make signoff`` asks for beside the top's stages (c0f06a1).

@@ -50,25 +50,25 @@ slc_top_trial_5d,slc_top,grt,uncommitted,-53.9,-1592,,0,,,,as 5c with the west s
 slc_slice_route_5,slc_slice,final,a97d4f6,9.2,0.0,9.1,0,76,6569.2,44401,status outputs on the west edge; rebuilt from synthesis; whole sign-off FAIL on 3 scan-enable pins at 322.8 ps slew at FF (electrical) and open on V1.S.3
 slc_top_route_5,slc_top,final,1867fe0,-12.1,-12.1,-10.1,0,129,4067.1,32988,52 um strip and repair on wires x 1.3 with the slice of slc_slice_route_5; routed -59.2 ps before the ECO; whole sign-off: one output path -12.1 ps (SS); hold -3.7 ps (FF); shift removal -10.1 ps (FF); 3 slews; clocks and IR pass
 slc_top_route_5_eco3,slc_top,eco,uncommitted,6.8,0.0,5.3,,,,,trial third ECO round on the round-2 database: flow SDC read again and incremental global routing; ECO's own figures after routing (both corners loaded); 2 slews at 322.5 and 320.1 ps; not taken to sign-off. Without incremental routing the round stopped with a segmentation fault in repair_timing
-slc_top_route_5_eco,slc_top,final,35088f4,12.6,0.0,4.5,0,132,4057.4,32860,three-round ECO stage (port budgets read again, incremental global routing) rerun from the routed database of slc_top_route_5: whole sign-off meets every timing check; 6 slews up to 329.2 ps
+slc_top_route_5_eco,slc_top,final,35088f4,12.6,0.0,4.5,0,132,4057.4,32860,"three-round ECO stage (port budgets read again, incremental global routing) rerun from the routed database of slc_top_route_5: whole sign-off meets every timing check; 6 slews up to 329.2 ps"
 slc_top_eco_trial_6a,slc_top,eco,uncommitted,9.7,0.0,4.0,,,,,one more ECO round on the three-round database of slc_top_route_5 with the flow SDC's slice-edge hold margins and one slew repeater halfway on 195 nets; 21 repeater inputs over 320 ps (460.7 ps); flat timing hold -1.6 ps at FF (from -7.3 ps)
 slc_top_eco_trial_6b,slc_top,eco,uncommitted,11.9,0.0,1.7,,,,,as 6a with a chain of repeaters one per 120 um (203); 22 repeater inputs over 320 ps (454.7 ps)
 slc_top_eco_trial_6c,slc_top,eco,uncommitted,8.7,0.0,2.9,,,,,as 6a with one repeater per 60 um (457); 13 pins over 320 ps (410.1 ps); a rerouted 52 um stretch extracted at 40.1 fF and 6.4 kOhm
 slc_top_eco_trial_6d,slc_top,eco,uncommitted,13.5,0.0,4.6,,,,,as 6a counting only pins with a slew limit: 21 BUFx3 drivers to BUFx4 and no repeater; no pin over 320 ps
 slc_slice_route_6,slc_slice,final,064bad7,8.7,0.0,9.1,0,28,6569.5,44402,make signoff from a clean checkout; router V1 spacing 30 nm (V1.S.3 178 to 63 full-chip; 63 are supply vias beside scan-flop cuts); two-round ECO; whole sign-off open on DRC only once the stale electrical row is gone
-slc_top_route_6_pdnrepair,slc_top,route,566b4da,,,,,,,,make signoff's top route with the router's 30 nm V1 spacing and its supply-cut repair on V1 (REPAIR_PDN_VIA_LAYER): 63933 and 41032 violations after iterations 0 and 1 (13133 and 3245 in slc_top_route_5), 49281 of them V1 cut spacing; stopped
-slc_top_route_6_v1,slc_top,route,c132098,,,,,,,,as slc_top_route_6_pdnrepair without the repair: the same 63933 and 41094 violations after iterations 0 and 1; stopped, and the top now routes without the V1 spacing
-slc_top_route_6,slc_top,final,4de1987,12.0,0.0,5.0,0,49,4151.4,34268,make signoff from a clean checkout on the slice of slc_slice_route_6; routed without the router's V1 spacing; three-round ECO counting only limited pins; whole sign-off FAIL on the record check (runs/signoff.csv then held text) and open on DRC and levels; every timing check, slew and IR pass; flat timing +8.7 ps setup (SS) and +5.0 ps hold (FF)
+slc_top_route_6_pdnrepair,slc_top,route,566b4da,,,,,,,,"make signoff's top route with the router's 30 nm V1 spacing and its supply-cut repair on V1 (REPAIR_PDN_VIA_LAYER): 63933 and 41032 violations after iterations 0 and 1 (13133 and 3245 in slc_top_route_5), 49281 of them V1 cut spacing; stopped"
+slc_top_route_6_v1,slc_top,route,c132098,,,,,,,,"as slc_top_route_6_pdnrepair without the repair: the same 63933 and 41094 violations after iterations 0 and 1; stopped, and the top now routes without the V1 spacing"
+slc_top_route_6,slc_top,final,4de1987,12.0,0.0,5.0,0,49,4151.4,34268,"make signoff from a clean checkout on the slice of slc_slice_route_6; routed without the router's V1 spacing; three-round ECO counting only limited pins; whole sign-off FAIL on the record check (runs/signoff.csv then held text) and open on DRC and levels; every timing check, slew and IR pass; flat timing +8.7 ps setup (SS) and +5.0 ps hold (FF)"
 slc_top_route_6_signoff2,slc_top,final,a884de1,12.0,0.0,5.0,0,49,4151.4,34268,second whole sign-off run of slc_top_route_6 with numbers only in runs/signoff.csv: FAIL on the record check again (drc_violations and ir_drop_pct recorded but not measured by it); open on DRC and levels; everything else passes
 slc_slice_route_7,slc_slice,final,8958b11,9.4,0.0,8.1,0,0,6569.9,44403,make signoff resumed from the ECO of slc_slice_route_6 with flow/scripts/v1_clear.tcl: 66 scan flops mirrored away from the supply via stacks; SIGNOFF PASS (second whole run on commit 26c2c5e after the stale DRC pending row went); no V1 marker in a full-chip run of the deck's V1 rules
 slc_top_route_7,slc_top,final,8958b11,11.6,0.0,5.1,0,0,4090.6,33417,make signoff on the slice of slc_slice_route_7; three-round ECO; whole sign-off FAIL on electrical only (two loads of one BUFx5 net at 360 and 357 ps at SS; the repeater step's far half centred on the driver); DRC levels and record pass; flat timing -37.2 ps setup (SS) and -0.3 ps hold (FF) on two top port paths
 slc_top_route_7b,slc_top,final,1f61ab5,10.8,0.0,5.3,0,0,4090.5,33413,the ECO of slc_top_route_7 rerun on its routed database with two-means groups for nets whose far half centres on the driver; whole sign-off SIGNOFF PASS (29 checks); flat timing -27.7 ps setup at SS on the req3_ready port path
-slc_top_eco_trial_8,slc_top,final,0522626,12.6,0.0,5.1,0,0,4143.7,,the ECO of slc_top_route_7 rerun on its routed database with the trunk levelled to the mean of the slice pins plus 341.4 ps (two more trunk stages out; 932 hold buffers in round 1); flat timing passes (+9.5 ps setup SS, +5.1 ps hold FF); whole sign-off FAIL on electrical only: one net with brackets in its name skipped by the repeater step (413 ps at SS)
+slc_top_eco_trial_8,slc_top,final,0522626,12.6,0.0,5.1,0,0,4143.7,,"the ECO of slc_top_route_7 rerun on its routed database with the trunk levelled to the mean of the slice pins plus 341.4 ps (two more trunk stages out; 932 hold buffers in round 1); flat timing passes (+9.5 ps setup SS, +5.1 ps hold FF); whole sign-off FAIL on electrical only: one net with brackets in its name skipped by the repeater step (413 ps at SS)"
 slc_slice_route_8,slc_slice,final,2a06208,9.4,0.0,8.1,0,0,6569.9,44403,make -j2 signoff NUM_CORES=8 from an empty build folder; every stage ran; final netlist LEF and Liberty identical to slc_slice_route_7 (MD5); SIGNOFF PASS (27 checks)
 slc_top_route_8,slc_top,final,c37d314,-0.9,-0.9,5.0,0,0,4144.6,34150,the same make from an empty build folder; routing identical to slc_top_route_7; ECO with the slices' mean as trunk goal and the repeater name fix (53 slew repeaters); three rounds end at -0.87 ps on one steering endpoint; whole sign-off FAIL on slack only; make checks pass except flat timing (-0.9 ps SS on the same endpoint)
 slc_top_route_8b,slc_top,eco,f674791,-5.2,,5.0,0,,,,fourth ECO round resumed on the database of slc_top_route_8: one pin swap read +10.9 ps on the estimate and -5.17 ps after routing; not signed off
-slc_top_route_8c,slc_top,final,2006504,21.9,0.0,5.0,0,0,4144.8,34150,fourth ECO round (20 ps setup margin and no pin swap) resumed on the third-round database of slc_top_route_8: met +21.88/+5.03 after routing; whole sign-off SIGNOFF PASS (29 checks); flat timing passes (+9.5 ps setup SS inside slice 2, +5.0 ps hold FF)
-slc_top_route_9,slc_top,final,9fd4285,21.9,0.0,5.0,0,0,4144.8,34150,make -j2 signoff NUM_CORES=8 on commit 9fd4285 in a copy of run 8's build folder: only the top's ECO stage reran (rounds 1 to 3 as run 8, round 4 met +21.88/+5.03), final netlist identical to slc_top_route_8c; both levels SIGNOFF PASS; every script of make checks passes; the command ended with status 0
+slc_top_route_8c,slc_top,final,2006504,21.9,0.0,5.0,0,0,4144.8,34150,"fourth ECO round (20 ps setup margin and no pin swap) resumed on the third-round database of slc_top_route_8: met +21.88/+5.03 after routing; whole sign-off SIGNOFF PASS (29 checks); flat timing passes (+9.5 ps setup SS inside slice 2, +5.0 ps hold FF)"
+slc_top_route_9,slc_top,final,9fd4285,21.9,0.0,5.0,0,0,4144.8,34150,"make -j2 signoff NUM_CORES=8 on commit 9fd4285 in a copy of run 8's build folder: only the top's ECO stage reran (rounds 1 to 3 as run 8, round 4 met +21.88/+5.03), final netlist identical to slc_top_route_8c; both levels SIGNOFF PASS; every script of make checks passes; the command ended with status 0"
 slc_slice_route_10,slc_slice,final,99b340d,9.4,0.0,8.1,0,0,6569.9,44403,make -j2 signoff NUM_CORES=8 from an empty build folder in one command; global route wrote a database with another SHA-1 than run 8 (same repair lines); final netlist DEF LEF and Liberty identical to slc_slice_route_8 (MD5); SIGNOFF PASS (27 checks)
 slc_top_route_10,slc_top,final,99b340d,21.9,0.0,5.0,0,0,4144.8,34150,the same make (287 min; checkout at 64d7fef for the sign-off runs: bench and documents only); databases up to routing identical to slc_top_route_8; ECO loop ran four rounds to the database of slc_top_route_9 (MD5); SIGNOFF PASS (29 checks); every script of make checks passes; status 0
 slc_slice_b_1,slc_slice,final,eb54fac,6.9,0.0,8.1,0,0,6576.5,44462,revision B: the no-promote change (59 cells added; none moved) on the database of slc_slice_route_10 by make; SIGNOFF PASS (29 checks; run with --record)
@@ -78,8 +78,10 @@ slc_slice_eco_2_trial,slc_slice,eco,953ee9e,4.7,,10.5,,0,,,one ECO round on a co
 slc_slice_eco_2,slc_slice,final,953ee9e,9.4,,10.5,0,0,,,make slc_slice-eco slc_slice-final NUM_CORES=8 in a copy of run 10's build folder with the ECO's net lookup fixed: the ECO reran (43 min) and wrote eco.odb identical to slc_slice_route_10 (MD5); final stage up to date; rerun with its stamp removed (220 s): final ODB netlist and DEF identical and GDS identical but for its header dates; slack figures are the ECO's own after routing; no sign-off run
 slc_slice_signoff_11,slc_slice,signoff,f6e9ecd,9.4,0.0,8.1,0,0,6569.9,44403,whole sign-off of the database of slc_slice_route_10 with the bench that checks configuration writes by the ring's answer times; SIGNOFF PASS (29 checks)
 slc_slice_b_signoff_11,slc_slice,signoff,d775024,6.9,0.0,8.1,0,0,6576.5,44462,whole sign-off of the database of slc_slice_b_1 with revision B's tightened bench; SIGNOFF PASS (30 checks)
-slc_top_route_11,slc_top,final,69e42b5,9.5,0.0,5.0,0,0,4233.5,35319,top rebuilt from synthesis on slice views with a 220 ps max_transition on every data input (make in a copy of run 10's folder); ECO round 4 resumed by hand after eight stops (RSZ-0074 and segmentation faults); first sign-off run failed only record (cell area 4233.5 against 4144.8), the second with --record SIGNOFF PASS (29 checks); flat timing: cells behind slice inputs 256.9 ps at most, 4 top pins fed by slice outputs over 320 ps (493.3 ps)
-slc_top_b_3,slc_top,final,7564687,17.0,0.0,-4.0,0,0,,,revision B (39 cells, none moved) on the top of slc_top_route_11; ECO reroutes the nets of every cell beside a cell on a changed net (3094 nets) after DRT-1231 twice; sign-off with --record FAIL: electrical (13 cfg_no_promote slice pins over 220 ps, 980.2 ps) and hold -4.0 ps at FF on one scan input; 28 other checks pass
+slc_top_route_11,slc_top,final,69e42b5,9.5,0.0,5.0,0,0,4233.5,35319,"top rebuilt from synthesis on slice views with a 220 ps max_transition on every data input (make in a copy of run 10's folder); ECO round 4 resumed by hand after eight stops (RSZ-0074 and segmentation faults); first sign-off run failed only record (cell area 4233.5 against 4144.8), the second with --record SIGNOFF PASS (29 checks); flat timing: cells behind slice inputs 256.9 ps at most, 4 top pins fed by slice outputs over 320 ps (493.3 ps)"
+slc_top_b_3,slc_top,final,7564687,17.0,0.0,-4.0,0,0,,,"revision B (39 cells, none moved) on the top of slc_top_route_11; ECO reroutes the nets of every cell beside a cell on a changed net (3094 nets) after DRT-1231 twice; sign-off with --record FAIL: electrical (13 cfg_no_promote slice pins over 220 ps, 980.2 ps) and hold -4.0 ps at FF on one scan input; 28 other checks pass"
 slc_slice_route_12,slc_slice,final,75b8678,9.4,0.0,8.1,0,0,6569.9,44403,release candidate run 1 (make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release from an empty build folder on a new machine): eco.odb final.v and final.def identical to slc_slice_route_10 (MD5); release sign-off SIGNOFF PASS (28 checks)
 slc_slice_b_2,slc_slice,final,75b8678,6.9,0.0,8.1,0,0,6576.5,44462,release candidate run 1: revision B's slice (59 cells added); release sign-off SIGNOFF PASS (29 checks)
 slc_top_route_12,slc_top,final,4cfa1b9,7.6,0.0,1.2,0,0,4231.0,35265,release candidate run 1's top: routed -149.4/-19.2 ps; ECO rounds 1 and 2 after routing -77.3/-53.5 and -3.2/+4.9 ps; round 3 stopped on DRT-1231 in the run and was resumed by hand on a copy with the new access-point step (SLC_ECO_ACCESS_PINS given): +7.6/+1.2 ps; final by make on the copy; whole sign-off (no --record) FAIL on electrical only: 8 slice output pins over the views' capacitance limit (u_slice0/p0_parity_error 32.55 fF against 20.98); flat timing 1 pin over 320 ps (place17614/A 323.0 ps)
+slc_top_route_13,slc_top,final,7ecbb0b,3.8,0.0,5.1,0,0,4232.4,35277,"top ECO gives each slice output pin within 1 fF of its capacitance limit a BUFx4 beside it (9 pins); round 3 redone by make on a copy of slc_top_route_12 (SLC_ECO_ROUNDS=3): met +3.8/+5.1 ps; final by make; flat timing PASS at every corner and mode (0 pins over); whole sign-off (no --record) 28 checks pass, electrical fails only on its now empty pending row; the first form without margin (f46b000) left u_slice3/p0_flush_ack at 25.35 fF against 25.1"
+slc_top_b_5,slc_top,final,5714c5d,7.0,0.0,2.5,0,0,,,"revision B attempt 3 (CTRL register halfway between the pairs of slices as SDFHx4, one INVx8 per pair, ring copy on the register QN; 39 cells) on the top of slc_top_route_12, by make on a copy: flat timing FAIL, 16 pins over 320 ps at SS (worst eco_no_promote0_0/A 518.5 ps on about 560 um of QN wire); slice pins 194.3 to 295.9 ps against 220; cells behind them 298.0 ps at most; sign-off not run"

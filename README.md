@@ -8,19 +8,19 @@ The picture is the routed top of run `slc_top_route_11` after its post-route ECO
 
 ## Status
 
-**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. The top's ECO now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up, as revision B's change does (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`); a first fix that routed again in the same session left 66 shorts that the router did not work on. Given the pin at the start of the third round on a copy of the run's build folder, the new step routed with no violation, and that top (run `slc_top_route_12`) passed 29 checks of its whole sign-off and failed `electrical` on eight slice output pins over the views' new capacitance limit (see Open). The figures below are still those of the runs that each row names.
+**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. Two fixes to the top's ECO have followed. It now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`), and given that pin at the start of the third round on a copy of the run's build folder, it routed with no violation (run `slc_top_route_12`). That top failed only `electrical` of its whole sign-off, on eight slice output pins over the views' capacitance limit, which the ECO's `repair_design` counted and left. The ECO now gives each slice output whose load comes within 1 fF of that limit a BUFx4 beside the pin. With the third round redone so on a copy (run `slc_top_route_13`, `runs/slc_top_route_13.rst`, commit 7ecbb0b), nine pins got one, the round met at +3.8 ps setup and +5.1 ps hold, the whole sign-off passed every check but the pending row that the fix had emptied, which is now removed, and flat timing passed at every corner and mode with no pin over its limit. Neither fix has yet run in a `make signoff` from an empty folder, which is the next release candidate run. The figures below are those of the runs that each row names.
 
 Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
 
 Revision B keeps revision A's RTL, scripts and databases as they are. Its RTL and testbench changes are patches in `eco/` (`no_promote_rtl.patch`, `no_promote_tb.patch`), which `make eco-sources` applies to a copy of the sources. The change itself is a script for each level (`flow/eco/slc_slice.tcl`, `flow/eco/slc_top.tcl`) that writes the new cells by hand, once into revision A's synthesized netlist, which becomes the reference of the equivalence check, and once onto revision A's signed-off database, where only the new cells are placed and only their nets are routed (`doc/plan.rst`, Late change). The slice gains 59 cells and the top 39, against the change order's 300 and 40, and no cell of revision A moves. Revision B's sign-off configurations are `signoff/slc_slice_b.toml` and `signoff/slc_top_b.toml`, with the same limits, a `[frozen]` table and the cell bound as a goal.
 
-The slice now states the edge that the top may deliver at its data inputs, 220 ps at every corner, and its Liberty views carry it as each such pin's `max_transition` (`SLICE_INPUT_SLEW_PS` in the Makefile, `scripts/view_pin_limits.py`, `doc/plan.rst`, Slice ports). Before, the views had no limit there. Flat timing, which now checks every pin's slew at all three corners in both modes and lists the cells behind the slice inputs, found 299 pins over their limit on the landed top of run `slc_top_route_10` (944.9 ps at worst at SS, 292 of them cells behind slice inputs, mostly configuration masks into slice 3). Revision A's top was built again on the limited views, by make in a copy of run 10's build folder whose slice stages were up to date (run `slc_top_route_11`, `runs/slc_top_route_11.rst`). Its repair before placement now gives each slice its own configuration drivers, and flat timing reads the cells behind the slice inputs at 256.9 ps at most, none over. Four top pins fed by slice outputs are still over their limit in the flat reading (493.3 ps at worst), so `make checks` fails on flat timing; the cause and the next step are under Open. Revision B's top was rebuilt on it with the same 39 cells (run `slc_top_b_3`), and its whole sign-off run fails two checks, both listed in `signoff/pending`: the `cfg_no_promote` edges at the slices (980.2 ps at worst against 220 ps), for which 220 ps at every slice pin needs more cells at the top than the change order's 40 (see Open), and hold at FF by 4.0 ps on one scan input whose wire the change's wider reroute replaced. Revision B is therefore not signed off at the top at this commit; its slice is. The slice's own sign-off keeps its BUFx4 driver at every input, since the command wants a driving cell there and the timer ignores a load on an input once the wires are extracted, so flat timing stands in for the slice's cells behind its pins.
+The slice now states the edge that the top may deliver at its data inputs, 220 ps at every corner, and its Liberty views carry it as each such pin's `max_transition` (`SLICE_INPUT_SLEW_PS` in the Makefile, `scripts/view_pin_limits.py`, `doc/plan.rst`, Slice ports). Before, the views had no limit there. Flat timing, which now checks every pin's slew at all three corners in both modes and lists the cells behind the slice inputs, found 299 pins over their limit on the landed top of run `slc_top_route_10` (944.9 ps at worst at SS, 292 of them cells behind slice inputs, mostly configuration masks into slice 3). Revision A's top was built again on the limited views, by make in a copy of run 10's build folder whose slice stages were up to date (run `slc_top_route_11`, `runs/slc_top_route_11.rst`). Its repair before placement now gives each slice its own configuration drivers, and flat timing reads the cells behind the slice inputs at 256.9 ps at most, none over. Four top pins fed by slice outputs were still over their limit in that flat reading (493.3 ps at worst); on the trial top of run `slc_top_route_13`, whose ECO buffers the slice outputs, none is. Revision B's top was rebuilt on run 11's top with the same 39 cells (run `slc_top_b_3`), and its whole sign-off run failed two checks: the `cfg_no_promote` edges at the slices (980.2 ps at worst against 220 ps) and hold at FF by 4.0 ps on one scan input whose wire the change's wider reroute replaced. Two later arrangements of the change (runs `slc_top_b_5` and `slc_top_b_6`, see Open) bring the worst edge to 454.9 ps at a top inverter and 271.8 ps at a slice pin, and the hold miss did not recur in the sign-off of run `slc_top_b_6`, so its pending row is removed. Revision B is therefore not signed off at the top at this commit; its slice is. The slice's own sign-off keeps its BUFx4 driver at every input, since the command wants a driving cell there and the timer ignores a load on an input once the wires are extracted, so flat timing stands in for the slice's cells behind its pins.
 
 The bench now checks way mask writes, and in revision B the no-promote bits, by the times at which the ring answers them, and both slices' whole sign-off runs ended **SIGNOFF PASS** with it (`slc_slice` 29 checks, `slc_slice-b` 30), on the unchanged slice databases of runs `slc_slice_route_10` and `slc_slice_b_1`. The hand-off SDC of each level, revision, mode and corner is plain SDC with every port delay a number, and reads back in `sta` at the sign-off run's slacks.
 
 ### Revision A
 
-The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, still fails on four pins (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in fresh clones of commit 75b8678 (20 steps passed, none failed, 26 minutes beside the release candidate run's slice stages) and of commit 4710947 (20 passed, 24 minutes beside an ECO trial); the commits after it change the top's ECO routing step, documents and run records, and it was not run on them again.
+The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, fails on four pins of run 11's top, and passes on the trial top of run `slc_top_route_13` (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in fresh clones of commit 75b8678 (20 steps passed, none failed, 26 minutes beside the release candidate run's slice stages) and of commit 4710947 (20 passed, 24 minutes beside an ECO trial); the commits after it change the top's ECO routing step, documents and run records, and it was not run on them again.
 
 The figures that each level's sign-off run compares with stand in `runs/signoff.csv`, written by the runs with `--record` (the top's of run `slc_top_route_11` and revision B's top of run `slc_top_b_3`; the slices' rows come from runs 10 and `slc_slice_b_1` through `scripts/signoff_figures.py`). The run records of revision A are `runs/slc_top_route_11.rst`, `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst` and `runs/slc_slice_eco_2.rst`.
 
@@ -41,7 +41,7 @@ The figures that each level's sign-off run compares with stand in `runs/signoff.
 | Slew at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs | 0 pins over; worst slice input 203.6 ps (`u_slice3/cfg_way_mask[34]`) | `slc_top_route_11`, 69e42b5 |
 | Clock-pin slew at TT, `slc_top` | at most 60 ps | 50.5 ps | `slc_top_route_11`, 69e42b5 |
 | Shift mode, `slc_top`: setup and hold | at least 0 | +27.4 ps (SS), +5.0 ps (FF) | `slc_top_route_11`, 69e42b5 |
-| Flat timing across both levels | setup and hold at least 0; every pin within its slew limit | setup +2.5 ps (SS), hold +5.0 ps (FF); cells behind slice inputs 256.9 ps at most; **4 top pins fed by slice outputs over 320 ps (493.3 ps)**; capture minus launch clock across slice edges -148.7 to +94.1 ps (SS) | `make slc_top-flat-timing` on run `slc_top_route_11`, 69e42b5 |
+| Flat timing across both levels | setup and hold at least 0; every pin within its slew limit | setup +3.8 ps (SS), hold +5.1 ps (FF); **0 pins over** (worst slew slack 10.0 ps at SS); cells behind slice inputs 239.4 ps at most; capture minus launch clock across slice edges -153.8 to +110.1 ps (SS) | `make slc_top-flat-timing` on the trial top of run `slc_top_route_13`, 7ecbb0b (run `slc_top_route_11`: 4 pins over, 493.3 ps) |
 | Static IR drop inside `slc_top` | at most 1% | 0.90% (worst rail) | `slc_top_route_11`, 69e42b5 |
 | DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_11`, 69e42b5 |
 | Die of `slc_top` | at most 191,200 um2 | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_11`, 69e42b5 |
@@ -121,7 +121,7 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `make revision_b` | revision B: `eco-sources` (the patches of `eco/` on a copy of the sources), the change written into revision A's synthesized netlists (`slc_slice_b-synth`, `slc_top_b-synth`) and onto its signed-off databases (`slc_slice_b-eco`, `slc_top_b-eco`), then the final stages and views |
 | `make slc_slice_b-signoff`, `make slc_top_b-signoff` | the whole sign-off run of a level of revision B (`signoff/slc_slice_b.toml`, `signoff/slc_top_b.toml`) |
 | `make slc_top-views`, `make slc_top_b-views` | the top's hand-off views of a revision: LEF, Liberty one corner a session, netlist, GDS, SPEF and the hand-off SDC |
-| `make slc_slice-handoff`, `make slc_top-handoff` (`slc_slice_b-`, `slc_top_b-` for revision B) | the hand-off SDC of a level, one file per mode and corner in its views folder, in plain SDC with each port delay as a number (`scripts/write_handoff_sdc.tcl`); the views targets run it last |
+| `make slc_slice-handoff`, `make slc_top-handoff` (`slc_slice_b-`, `slc_top_b-` for revision B) | the hand-off SDC of a level, one file per mode and corner in its views folder, in plain SDC with each port delay as a number (`scripts/write_handoff_sdc.tcl`), after the level's views; the top's views targets run it last, and `make signoff` asks for the slices' beside the top's stages |
 | `make slc_slice-handoff-check`, `make slc_top-handoff-check` (and revision B's) | each hand-off SDC read back in `sta` with the final netlist and SPEF (the slice's Liberty at the top); fails on an error or warning, or on a worst setup or hold slack more than 0.1 ps from the sign-off run's; `make checks` and `make checks_b` run it |
 | `make slc_slice-handoff-break` | a copy of the slice's SDC with the port `scan_en` renamed, which the read-back must reject |
 | `make manifest` | every hand-off view of both levels and revisions (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of each mode and corner) with its MD5 sum and size in `build/manifest.tsv` (`scripts/write_manifest.py`); fails on a view that is missing, empty or not copied from its level's final stage |
@@ -139,14 +139,14 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: both revisions of the slice (their whole sign-off runs end SIGNOFF PASS with the tightened bench), revision B's patches, change scripts, reference netlists, bench and model changes, the hand-off SDC of every level, revision, mode and corner, the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. Way mask writes, and in revision B the no-promote bits, are checked by the times at which the ring answers them. A lookup whose result left before the ring answered the write must use the old value, a lookup accepted after the ring answered a later frame to the map must use the new one, and only the lookups in between may use either. A ring node that answers such a write only on a repeat, after the core has already applied it, passes every run of the earlier benches and fails `+test=random` and `+test=ways` (way masks) or `+test=same_set` (CTRL) of this one. Revision B's random runs take their no-promote bits from the seed, and `+test=same_set` flips a partition's bit in the middle of a stream of its misses. Pipes of revision B whose no-promote gating fails only at distance 2 or 3 fail `+test=same_set` in the no-promote cases at those spacings. These were scratch copies of the RTL, run outside sign-off. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it gives repeaters to every slow net, also those with brackets in their names. The top of run `slc_top_route_11` ends its whole sign-off SIGNOFF PASS (its first run failed only `record`), the electrical check with the slice pins held to 220 ps among them. Of the scripts of `make checks`, run 10 passed them all; on run 11 flat timing fails on the four pins under Open, and the rest were not run again.
+Closed at this commit: both revisions of the slice (their whole sign-off runs end SIGNOFF PASS with the tightened bench), revision B's patches, change scripts, reference netlists, bench and model changes, the hand-off SDC of every level, revision, mode and corner, the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. Way mask writes, and in revision B the no-promote bits, are checked by the times at which the ring answers them. A lookup whose result left before the ring answered the write must use the old value, a lookup accepted after the ring answered a later frame to the map must use the new one, and only the lookups in between may use either. A ring node that answers such a write only on a repeat, after the core has already applied it, passes every run of the earlier benches and fails `+test=random` and `+test=ways` (way masks) or `+test=same_set` (CTRL) of this one. Revision B's random runs take their no-promote bits from the seed, and `+test=same_set` flips a partition's bit in the middle of a stream of its misses. Pipes of revision B whose no-promote gating fails only at distance 2 or 3 fail `+test=same_set` in the no-promote cases at those spacings. These were scratch copies of the RTL, run outside sign-off. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it gives repeaters to every slow net, also those with brackets in their names. The top of run `slc_top_route_11` ends its whole sign-off SIGNOFF PASS (its first run failed only `record`), the electrical check with the slice pins held to 220 ps among them. Of the scripts of `make checks`, run 10 passed them all; on run 11 flat timing fails on the four pins under Open, on the trial top of run `slc_top_route_13` it passes, and the rest were not run again.
 
 The slice's ECO hands the repeater step the nets' database names too, as the top's does. In a trial on a copy of run 10's routed slice with the slew target lowered to 298 ps, it gave `u_pipe0.result_victim_addr[11]` a repeater that the old lookup had passed over, and make then reran the slice's ECO on a copy of run 10's build folder and wrote the same database, byte for byte (`runs/slc_slice_eco_2.rst`).
 
 Open (the flat timing item is the row of `signoff/pending`):
 
-- Slice outputs into the top. The slice views now carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110), since flat timing of run `slc_top_route_11` found four top pins fed by slice outputs over 320 ps (493.3 ps at worst) that the views' output arcs read lighter. On the top that the current flow builds on those views (run `slc_top_route_12`: release candidate run 1, its ECO's third round resumed on a copy with the new access-point step, `runs/release_1_0.rst`), flat timing finds one such pin left, `place17614/A` behind `p1_flush_ack` of slice 0 at 323.0 ps against 320 (SS), and the top's sign-off fails `electrical` on eight slice output pins over their new limit (worst `u_slice0/p0_parity_error`, 32.55 fF against 20.98). The ECO's `repair_design` reports those misses in every round and leaves them; why is the next thing to read. Both are rows of `signoff/pending`.
-- Revision B's `cfg_no_promote` reaches the slices with slow edges (776.0 ps at slice 0 in the flat reading of run `slc_top_b_2`), against the 220 ps that the slice views now state. Each bit's INVx13 beside its CTRL register drives 490 um of wire to the four slices. The change order allows 40 cells at the top and the change uses 39. A trial with two INVx6 per bit, halfway between the pins of each pair of slices, with the ring copy on the register's QN (still 39 cells), brought the slice pins to 223 to 281 ps but left the register's QN at up to 438 ps at its four loads (`runs/slc_top_route_11.rst`). A driver for each pair of slices and a repeater toward the copy for every bit take 43 cells or more, so meeting both bars needs a change order that allows more cells at the top.
+- Slice outputs into the top (review finding CL-9). The slice views carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110). On the top of run `slc_top_route_12` sign-off found eight slice output pins over it (worst `u_slice0/p0_parity_error`, 32.55 fF against 20.98), and flat timing one top pin over 320 ps behind them (`place17614/A`, 323.0 ps). The top's ECO now buffers such pins beside the slice, and on the trial top of run `slc_top_route_13` no pin is over its limit in either reading. It stays open until a `make signoff` from an empty folder shows it, since the step has run only in a resumed third round.
+- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`). One INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps over about 560 um of wire (run `slc_top_b_5`). The change of 6410103 puts the near pair's inverter behind a repeater and holds the ring copy inverted, so that the ring read takes one AO21 a bit and the change stays at 39 cells; on run `slc_top_b_6` the near pair then read 189.4 ps at most, but the far pair's inverters, 160 um from the register, read 250.5 to 454.9 ps at their inputs and five far slice pins 220.1 to 271.8 ps. The register now joins a core register a third of the way from the far pair to the near one, so that no stretch of the QN is longer than about 109 um (run `slc_top_b_7`, not yet measured). A repeater toward each far pair as well would take 43 cells. Both misses are rows of `signoff/pending`, and revision B's top is not signed off.
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` held 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation. On the final top of run `slc_top_route_11` its vertical tracks carry 33.8% of their capacity in signal wire over the whole height and 50.1% between 240 and 320 um, against 8.6% and 29.2% in the west half (`scripts/strip_usage.py` on the final DEF; `runs/pictures/slc_top_route_11_congestion.png`). There is no bar for it, so it is no pending row.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
