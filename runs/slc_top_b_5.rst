@@ -68,3 +68,51 @@ The register now joins the core register nearest the point a third of the
 way from the southern pair's driver point to the northern one's, so that
 its QN runs about 109 um to the southern inverter and as far to the
 repeater, which is halfway to the northern inverter.
+Every edge is then within its limit at SS: the slice pins read 210.4 ps at
+most, the far inverters' inputs 214.7 to 319.1 ps (``eco_no_promote0_0``,
+0.9 ps under 320), the repeaters' inputs 255.9 ps at most, and the only pin
+over its limit in flat timing is revision A's ``place17614/A`` of that top
+(321.4 ps). Hold broke instead::
+
+   Startpoint: u_config.captured_data[8]$_DFFE_PP_
+   Endpoint: u_config.no_promote[0]$_SDFFE_PN0P_
+    373.5  373.5   clock network delay (propagated)
+    449.2  449.2   clock network delay (propagated)
+          -20.8   slack (VIOLATED)
+
+The core register nearest that point sat on a clock leaf of its own beside
+the slices' west edge, 75.7 ps later at FF than the leaf of the data
+register, 9 um away, and three of the four bits missed hold at FF (-20.8,
+-16.4 and -2.8 ps), -11.1 ps at TT.
+
+Attempt 6 (run slc_top_b_8)
+---------------------------
+
+Each CTRL register now joins a register on its data register's own clock
+leaf, the one nearest the same point. The data registers ``captured_data[8]``
+to ``[11]`` stand at about y = 310 um, so the place changes little.
+Hold is then met in flat timing at every corner (+1.7 ps at FF, +10.4 ps at
+TT, +20.0 ps at SS), the top cells' inputs read 293.0 ps at most, and the
+only pin over its limit in flat timing is again revision A's
+``place17614/A`` (321.6 ps). One slice pin, ``u_slice2/cfg_no_promote[1]``,
+reads 234.9 ps against the views' 220 ps, behind a far inverter whose input
+reads 293.0 ps; the slice's own cells behind it read 257.9 ps at most, within
+their 320 ps. The next pin reads 209.5 ps.
+
+=====================================  ======  ======  ======  ======
+Figure (SS unless named)               b_5     b_6     b_7     b_8
+=====================================  ======  ======  ======  ======
+worst top cell input (ps)              518.5   454.9   319.1   293.0
+worst slice pin (ps, limit 220)        295.9   271.8   210.4   234.9
+slice pins over 220 ps                 8       5       0       1
+flat hold at FF (ps)                   +2.5    +2.3    -20.8   +1.7
+cells added                            39      39      39      39
+=====================================  ======  ======  ======  ======
+
+Not checked
+-----------
+
+Attempts 5 and 6 had no sign-off run; attempt 4's sign-off stands for the
+change's logic, which they share. None of these tops is revision A's of run
+``slc_top_route_13``, on which the release builds revision B, and the one
+slice pin over 220 ps in attempt 6 depends on the route of that top.

@@ -80,13 +80,15 @@ if {!$::eco_netlist} {
   }
 }
 
-# Core registers on the core clock's leaves, for the CTRL[11:8] registers to
-# join, nearest the point a third of the way from the far pair's driver
-# point to the near pair's. The register's QN then runs about as far to the
-# far inverter as to the near pair's repeater, which is halfway to that
-# inverter. With the register halfway between the pairs (run slc_top_b_6),
-# its 160 um to the far inverters read up to 454.9 ps there at SS, while the
-# near inverters behind their repeaters read 165.0 ps at most.
+# Registers for the CTRL[11:8] registers to join: on the clock leaf of the
+# bit's data register, the one nearest the point a third of the way from
+# the far pair's driver point to the near pair's. The register's QN then
+# runs about as far to the far inverter as to the near pair's repeater,
+# which is halfway to that inverter. With the register halfway between the
+# pairs (run slc_top_b_6), its 160 um to the far inverters read up to
+# 454.9 ps there at SS. On a leaf of its own near that point (run
+# slc_top_b_7) it was clocked 75.7 ps after its data register, 9 um away,
+# and missed hold at FF by 20.8 ps.
 set neighbours {}
 if {$::eco_netlist} {
   for {set bit 0} {$bit < 4} {incr bit} {
@@ -97,19 +99,23 @@ if {$::eco_netlist} {
   set near_point [lindex $driver_points $near_pair]
   set middle_x [expr {(2 * [lindex $far_point 1] + [lindex $near_point 1]) / 3}]
   set middle_y [expr {(2 * [lindex $far_point 2] + [lindex $near_point 2]) / 3}]
-  set core_leaf [[pin_net [inst {u_config.captured_data\[8\]$_DFFE_PP_}] CLK] getName]
-  regsub {^clknet_leaf_[0-9]+_} $core_leaf {} core_clock
-  foreach cell [$block getInsts] {
-    if {![string match u_config.* [$cell getName]] || ![is_register $cell]} continue
-    set leaf [[pin_net $cell CLK] getName]
-    if {![regexp "^clknet_leaf_\[0-9\]+_$core_clock\$" $leaf]} continue
-    lassign [$cell getLocation] x y
-    lappend neighbours [list $cell [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+  set chosen [dict create]
+  for {set bit 0} {$bit < 4} {incr bit} {
+    set data [inst "u_config.captured_data\\\[[expr {$bit + 8}]\\\]\$_DFFE_PP_"]
+    set ranked {}
+    foreach iterm [[pin_net $data CLK] getITerms] {
+      set cell [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match SDFH* [[$cell getMaster] getName]] || [dict exists $chosen [$cell getName]]} continue
+      lassign [$cell getLocation] x y
+      lappend ranked [list $cell [expr {abs($x - $middle_x) + abs($y - $middle_y)}]]
+    }
+    if {[llength $ranked] == 0} {
+      error "eco: no register left on the clock leaf of [$data getName]"
+    }
+    set nearest [lindex [lsort -integer -index 1 $ranked] 0]
+    dict set chosen [[lindex $nearest 0] getName] 1
+    lappend neighbours $nearest
   }
-  set neighbours [lrange [lsort -integer -index 1 $neighbours] 0 3]
-}
-if {[llength $neighbours] != 4} {
-  error "eco: [llength $neighbours] core registers to join, not four"
 }
 
 # CTRL[11:8]

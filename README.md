@@ -14,13 +14,13 @@ Two revisions are built. Revision A is the frozen design. Revision B is revision
 
 Revision B keeps revision A's RTL, scripts and databases as they are. Its RTL and testbench changes are patches in `eco/` (`no_promote_rtl.patch`, `no_promote_tb.patch`), which `make eco-sources` applies to a copy of the sources. The change itself is a script for each level (`flow/eco/slc_slice.tcl`, `flow/eco/slc_top.tcl`) that writes the new cells by hand, once into revision A's synthesized netlist, which becomes the reference of the equivalence check, and once onto revision A's signed-off database, where only the new cells are placed and only their nets are routed (`doc/plan.rst`, Late change). The slice gains 59 cells and the top 39, against the change order's 300 and 40, and no cell of revision A moves. Revision B's sign-off configurations are `signoff/slc_slice_b.toml` and `signoff/slc_top_b.toml`, with the same limits, a `[frozen]` table and the cell bound as a goal.
 
-The slice now states the edge that the top may deliver at its data inputs, 220 ps at every corner, and its Liberty views carry it as each such pin's `max_transition` (`SLICE_INPUT_SLEW_PS` in the Makefile, `scripts/view_pin_limits.py`, `doc/plan.rst`, Slice ports). Before, the views had no limit there. Flat timing, which now checks every pin's slew at all three corners in both modes and lists the cells behind the slice inputs, found 299 pins over their limit on the landed top of run `slc_top_route_10` (944.9 ps at worst at SS, 292 of them cells behind slice inputs, mostly configuration masks into slice 3). Revision A's top was built again on the limited views, by make in a copy of run 10's build folder whose slice stages were up to date (run `slc_top_route_11`, `runs/slc_top_route_11.rst`). Its repair before placement now gives each slice its own configuration drivers, and flat timing reads the cells behind the slice inputs at 256.9 ps at most, none over. Four top pins fed by slice outputs were still over their limit in that flat reading (493.3 ps at worst); on the trial top of run `slc_top_route_13`, whose ECO buffers the slice outputs, none is. Revision B's top was rebuilt on run 11's top with the same 39 cells (run `slc_top_b_3`), and its whole sign-off run failed two checks: the `cfg_no_promote` edges at the slices (980.2 ps at worst against 220 ps) and hold at FF by 4.0 ps on one scan input whose wire the change's wider reroute replaced. Two later arrangements of the change (runs `slc_top_b_5` and `slc_top_b_6`, see Open) bring the worst edge to 454.9 ps at a top inverter and 271.8 ps at a slice pin, and the hold miss did not recur in the sign-off of run `slc_top_b_6`, so its pending row is removed. Revision B is therefore not signed off at the top at this commit; its slice is. The slice's own sign-off keeps its BUFx4 driver at every input, since the command wants a driving cell there and the timer ignores a load on an input once the wires are extracted, so flat timing stands in for the slice's cells behind its pins.
+The slice now states the edge that the top may deliver at its data inputs, 220 ps at every corner, and its Liberty views carry it as each such pin's `max_transition` (`SLICE_INPUT_SLEW_PS` in the Makefile, `scripts/view_pin_limits.py`, `doc/plan.rst`, Slice ports). Before, the views had no limit there. Flat timing, which now checks every pin's slew at all three corners in both modes and lists the cells behind the slice inputs, found 299 pins over their limit on the landed top of run `slc_top_route_10` (944.9 ps at worst at SS, 292 of them cells behind slice inputs, mostly configuration masks into slice 3). Revision A's top was built again on the limited views, by make in a copy of run 10's build folder whose slice stages were up to date (run `slc_top_route_11`, `runs/slc_top_route_11.rst`). Its repair before placement now gives each slice its own configuration drivers, and flat timing reads the cells behind the slice inputs at 256.9 ps at most, none over. Four top pins fed by slice outputs were still over their limit in that flat reading (493.3 ps at worst); on the trial top of run `slc_top_route_13`, whose ECO buffers the slice outputs, none is. Revision B's top was rebuilt on run 11's top with the same 39 cells (run `slc_top_b_3`), and its whole sign-off run failed two checks: the `cfg_no_promote` edges at the slices (980.2 ps at worst against 220 ps) and hold at FF by 4.0 ps on one scan input whose wire the change's wider reroute replaced. Later arrangements of the change (runs `slc_top_b_5` to `slc_top_b_8`, see Open) bring the worst edge to 293.0 ps at a top inverter and 234.9 ps at one slice pin, and the hold miss did not recur in the sign-off of run `slc_top_b_6`, so its pending row is removed. Revision B is therefore not signed off at the top at this commit; its slice is. The slice's own sign-off keeps its BUFx4 driver at every input, since the command wants a driving cell there and the timer ignores a load on an input once the wires are extracted, so flat timing stands in for the slice's cells behind its pins.
 
 The bench now checks way mask writes, and in revision B the no-promote bits, by the times at which the ring answers them, and both slices' whole sign-off runs ended **SIGNOFF PASS** with it (`slc_slice` 29 checks, `slc_slice-b` 30), on the unchanged slice databases of runs `slc_slice_route_10` and `slc_slice_b_1`. The hand-off SDC of each level, revision, mode and corner is plain SDC with every port delay a number, and reads back in `sta` at the sign-off run's slacks.
 
 ### Revision A
 
-The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, fails on four pins of run 11's top, and passes on the trial top of run `slc_top_route_13` (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in fresh clones of commit 75b8678 (20 steps passed, none failed, 26 minutes beside the release candidate run's slice stages) and of commit 4710947 (20 passed, 24 minutes beside an ECO trial); the commits after it change the top's ECO routing step, documents and run records, and it was not run on them again.
+The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, fails on four pins of run 11's top, and passes on the trial top of run `slc_top_route_13` (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit 57d5a9e (20 steps passed, none failed, 21.5 minutes beside a revision B trial). On commit 22af373 its two model test steps had failed, because python3 lacked pytest and pip refused to install it; CI now installs it by apt. The commits after 57d5a9e change revision B's top change script, the run records and documents, and it was not run on them again.
 
 The figures that each level's sign-off run compares with stand in `runs/signoff.csv`, written by the runs with `--record` (the top's of run `slc_top_route_11` and revision B's top of run `slc_top_b_3`; the slices' rows come from runs 10 and `slc_slice_b_1` through `scripts/signoff_figures.py`). The run records of revision A are `runs/slc_top_route_11.rst`, `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst` and `runs/slc_slice_eco_2.rst`.
 
@@ -146,7 +146,7 @@ The slice's ECO hands the repeater step the nets' database names too, as the top
 Open (the flat timing item is the row of `signoff/pending`):
 
 - Slice outputs into the top (review finding CL-9). The slice views carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110). On the top of run `slc_top_route_12` sign-off found eight slice output pins over it (worst `u_slice0/p0_parity_error`, 32.55 fF against 20.98), and flat timing one top pin over 320 ps behind them (`place17614/A`, 323.0 ps). The top's ECO now buffers such pins beside the slice, and on the trial top of run `slc_top_route_13` no pin is over its limit in either reading. It stays open until a `make signoff` from an empty folder shows it, since the step has run only in a resumed third round.
-- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`). One INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps over about 560 um of wire (run `slc_top_b_5`). The change of 6410103 puts the near pair's inverter behind a repeater and holds the ring copy inverted, so that the ring read takes one AO21 a bit and the change stays at 39 cells; on run `slc_top_b_6` the near pair then read 189.4 ps at most, but the far pair's inverters, 160 um from the register, read 250.5 to 454.9 ps at their inputs and five far slice pins 220.1 to 271.8 ps. The register now joins a core register a third of the way from the far pair to the near one, so that no stretch of the QN is longer than about 109 um (run `slc_top_b_7`, not yet measured). A repeater toward each far pair as well would take 43 cells. Both misses are rows of `signoff/pending`, and revision B's top is not signed off.
+- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`), and one INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps (run `slc_top_b_5`). The change now puts the near pair's inverter behind a repeater, holds the ring copy inverted so that the ring read takes one AO21 a bit (39 cells), and places each register on its data register's clock leaf a third of the way from the far pair to the near one. On the top of run `slc_top_route_12` (run `slc_top_b_8`) every top cell input then reads 293.0 ps at most, hold is met in flat timing (+1.7 ps at FF), and one slice pin reads over 220 ps (`u_slice2/cfg_no_promote[1]`, 234.9 ps, the slice's cells behind it 257.9 ps, within their limit). That pin is a row of `signoff/pending`; revision B's top has not been built on revision A's newest top, and it is not signed off.
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` held 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation. On the final top of run `slc_top_route_11` its vertical tracks carry 33.8% of their capacity in signal wire over the whole height and 50.1% between 240 and 320 um, against 8.6% and 29.2% in the west half (`scripts/strip_usage.py` on the final DEF; `runs/pictures/slc_top_route_11_congestion.png`). There is no bar for it, so it is no pending row.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
