@@ -87,4 +87,4 @@ slc_top_route_13,slc_top,final,7ecbb0b,3.8,0.0,5.1,0,0,4232.4,35277,"top ECO giv
 slc_top_b_5,slc_top,final,5714c5d,7.0,0.0,2.5,0,0,,,"revision B attempt 3 (CTRL register halfway between the pairs of slices as SDFHx4, one INVx8 per pair, ring copy on the register QN; 39 cells) on the top of slc_top_route_12, by make on a copy: flat timing FAIL, 16 pins over 320 ps at SS (worst eco_no_promote0_0/A 518.5 ps on about 560 um of QN wire); slice pins 194.3 to 295.9 ps against 220; cells behind them 298.0 ps at most; sign-off not run"
 slc_top_b_6,slc_top,final,6410103,7.0,0.0,2.3,0,0,,,"revision B attempt 4 (near pair behind a BUFx4 repeater, ring copy held inverted, one AO21 a bit; 39 cells; register halfway between the pairs) on the top of slc_top_route_12, by make on a copy: flat timing FAIL, far inverter inputs up to 454.9 ps and five far slice pins 220.1 to 271.8 ps at SS; near pair 189.4 ps at most; whole sign-off: rtl failed on the inverted copies (no RTL partner), slack failed only on its emptied pending row, electrical open, the other checks passed; rtl passed once the copies were listed under [[retimed]]"
 slc_top_b_7,slc_top,final,6410103,7.0,0.0,-20.8,0,0,,,"revision B attempt 5 (register a third of the way from the far pair, 39 cells) on the top of slc_top_route_12, by make on a copy: every cfg_no_promote edge within its limit at SS (slice pins 210.4 ps at most, far inverter inputs 319.1 ps at most); flat hold -20.8 ps at FF and -11.1 ps at TT from captured_data[8+bit] to no_promote[bit], the register on a clock leaf 75.7 ps later than its data register's"
-slc_top_b_8,slc_top,final,(this commit),7.0,0.0,1.7,0,0,,,"revision B attempt 6 (each CTRL register joins its data register's clock leaf, 39 cells) on the top of slc_top_route_12, by make on a copy: flat hold +1.7 ps at FF; top cell inputs 293.0 ps at most; one slice pin over 220 ps (u_slice2/cfg_no_promote[1] 234.9 ps, the cells behind it 257.9 ps at most); flat timing fails only on revision A's place17614/A of that top (321.6 ps); sign-off not run"
+slc_top_b_8,slc_top,final,15db85e,7.0,0.0,1.7,0,0,,,"revision B attempt 6 (each CTRL register joins its data register's clock leaf, 39 cells) on the top of slc_top_route_12, by make on a copy: flat hold +1.7 ps at FF; top cell inputs 293.0 ps at most; one slice pin over 220 ps (u_slice2/cfg_no_promote[1] 234.9 ps, the cells behind it 257.9 ps at most); flat timing fails only on revision A's place17614/A of that top (321.6 ps); sign-off not run"
