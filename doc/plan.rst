@@ -540,7 +540,7 @@ The new cells are written out by hand, in ``flow/eco/slc_slice.tcl`` and ``flow/
      - Four registers for ``no_promote``, each beside a way mask register, on its clock leaf and ahead of it in its scan chain, with a BUFx6f on its QN and a chain of BUFx4 repeaters, one for every 60 um, toward each pipe (two toward pipe 0, three toward pipe 1). Each input copies the path of ``cfg_way_mask[63]`` cell for cell (an input buffer and four hold buffers). In each pipe, three AO22 cells pick the inverted bit of the lookup's partition (``compare_part``), an AND2 gates the next state of ``plru_write_valid`` with it, and an inverter gives ``compare_part`` where no true copy exists
      - 59
    * - ``slc_top``
-     - Four CTRL[11:8] registers in the core, each ahead of its ``captured_data`` register in the chain, with one OAI22 each and three shared NAND gates for load, hold and reset. An inverter per bit, beside its register, drives the four slices. Four ring copy registers held inverted, so that their QN is the copy, with one AOI22 each and one inverter for the capture term; each copy is fed through two BUFx4 repeaters, since it lies about 200 um north of CTRL. The ring read adds one AO21 per bit ahead of ``ring_out_data[11:8]``, and two OR4 and a NOR3 decode a read of index 0
+     - Four CTRL[11:8] registers in the core as SDFHx4, each on its ``captured_data`` register's clock leaf a third of the way from the southern pair of slices to the northern pair, with one OAI22 each and three shared NAND gates for load, hold and reset. For each bit an INVx8 halfway between the pins of each pair of slices drives that pair, the northern one behind a BUFx4 halfway from the register. Four ring copy registers held inverted (``copy_no_promote_n``), so that their QN is the bit, with one AOI22 each on the northern inverter's output and one inverter for the capture term. The ring read adds one AO21 per bit ahead of ``ring_out_data[11:8]``, and two OR4 and a NOR3 decode a read of index 0
      - 39
 
 The slice's inputs take the next four M4 positions above ``cfg_way_mask[63]`` on the west edge, at the configuration pins' 0.096 um pitch. Every cell of revision A is locked while the new cells are legalized at the mean of the pins they connect to, and only the nets they touch lose their wires and are routed again. The top's database cannot give the slice master new pins, so it goes through DEF into a database read with revision B's slice abstract (``flow/eco/relink.tcl``); a comparison of the two databases found the same placement, wires, special wires, blockages, tracks, rows and rules.
