@@ -156,7 +156,7 @@ The plan was reviewed against the requirements in independent passes that had no
    * - CL-1
      - The slice views carried no transition limit on their input pins, so the top's repair and sign-off left slow edges there. Flat timing of the final top of run ``slc_top_route_10`` found 299 pins over their 320 ps limit at SS, 292 of them the first cells behind slice inputs, worst 944.9 ps (``scan_in[0]`` of slice 1, 409 um from a BUFx12f) and 899.0 ps (``cfg_set_mask[112]`` of slice 3, one BUFx6f shared by slices 2 and 3 over 254 um). Revision B's ``cfg_no_promote`` reached slice 0 at 776.0 ps from one INVx13.
      - serious
-     - The slice states a 220 ps edge at every data input (``SLICE_INPUT_SLEW_PS``), which its Liberty views carry as each such pin's ``max_transition``, so the top's repair and sign-off hold the top's wires to it. With the new views the top's repair before placement gave each slice its own configuration drivers, and on the rebuilt top of run ``slc_top_route_11`` flat timing reads the cells behind the slice inputs at 256.9 ps at most at SS, none over its limit. Four top pins fed by slice outputs were still over 320 ps in that flat reading (worst a top scan input 148 um from slice 2's ``scan_out[0]``, 493.3 ps at SS), because the views' output arcs read those edges lighter than the slice's own driver gives them; CL-9 covers them. Open: revision B's ``cfg_no_promote``, which after five arrangements of the change within its 39 cells still has one slice pin over 220 ps (234.9 ps, run ``slc_top_b_8``, ``runs/slc_top_b_5.rst``).
+     - The slice states a 220 ps edge at every data input (``SLICE_INPUT_SLEW_PS``), which its Liberty views carry as each such pin's ``max_transition``, so the top's repair and sign-off hold the top's wires to it. With the new views the top's repair before placement gave each slice its own configuration drivers, and on the rebuilt top of run ``slc_top_route_11`` flat timing reads the cells behind the slice inputs at 256.9 ps at most at SS, none over its limit. Four top pins fed by slice outputs were still over 320 ps in that flat reading (worst a top scan input 148 um from slice 2's ``scan_out[0]``, 493.3 ps at SS), because the views' output arcs read those edges lighter than the slice's own driver gives them; CL-9 covers them. Open: revision B's ``cfg_no_promote``, which after six arrangements of the change within its 39 cells (the last four in runs ``slc_top_b_5`` to ``slc_top_b_8``) still has one slice pin over 220 ps (234.9 ps, run ``slc_top_b_8``, ``runs/slc_top_b_5.rst``).
      - ``make slc_top-flat-timing``, ``make checks_b``, runs ``slc_top_route_10``, ``slc_top_route_11``, ``slc_top_b_3``
    * - CL-2
      - The views targets copied the constraints as they are, and they source the sign-off command's own script for the mean clock arrival, so an integrator without that installation could not read them.
