@@ -116,3 +116,21 @@ Attempts 5 and 6 had no sign-off run; attempt 4's sign-off stands for the
 change's logic, which they share. None of these tops is revision A's of run
 ``slc_top_route_13``, on which the release builds revision B, and the one
 slice pin over 220 ps in attempt 6 depends on the route of that top.
+
+Far inverters as INVx11 (not routed)
+------------------------------------
+
+On the extracted wires of run ``slc_top_b_8``, with only the far pair's
+four inverters sized up in ``sta`` (``replace_cell``), the worst slice pin
+and the worst far inverter input read:
+
+=====================================  ======  ======  ======
+Far inverter                           INVx8   INVx11  INVx13
+=====================================  ======  ======  ======
+``u_slice2/cfg_no_promote[1]`` (ps)    234.9   217.9   211.8
+``eco_no_promote1_0/A`` (ps)           293.0   307.4   317.1
+=====================================  ======  ======  ======
+
+The change now uses INVx11 there (commit after 1cb9aa1); it keeps 39 cells.
+It has not been placed and routed: its first layout run is revision B's top
+in the next ``make signoff``, on revision A's newest top.

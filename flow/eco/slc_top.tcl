@@ -141,8 +141,10 @@ for {set bit 0} {$bit < 4} {incr bit} {
 
   # One inverter for each pair of slices, between their pins: a single
   # driver for all four reached the farthest pin at 980 ps over 490 um of
-  # wire (run slc_top_b_3). INVx8 rather than INVx13 keeps the register's
-  # QN lighter.
+  # wire (run slc_top_b_3). The far pair's is an INVx11: as an INVx8 it left
+  # u_slice2/cfg_no_promote[1] at 234.9 ps (run slc_top_b_8), and on the
+  # same wires an INVx11 reads 217.9 ps there and 307.4 ps at its own input,
+  # an INVx13 211.8 ps and 317.1 ps.
   lassign [$register getLocation] register_x register_y
   set pair 0
   foreach point $driver_points {
@@ -155,7 +157,11 @@ for {set bit 0} {$bit < 4} {incr bit} {
       lappend ::eco_anchored $name
     }
     set name "eco_no_promote$bit\_$pair"
-    set output [gate INVx8_ASAP7_75t_R $name $x $y [list A $feed]]
+    set master INVx8_ASAP7_75t_R
+    if {$pair != $near_pair} {
+      set master INVx11_ASAP7_75t_R
+    }
+    set output [gate $master $name $x $y [list A $feed]]
     lappend ::eco_anchored $name
     foreach slice $slices {
       [[inst $slice] findITerm "cfg_no_promote\[$bit\]"] connect $output
