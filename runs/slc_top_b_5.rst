@@ -131,6 +131,6 @@ Far inverter                           INVx8   INVx11  INVx13
 ``eco_no_promote1_0/A`` (ps)           293.0   307.4   317.1
 =====================================  ======  ======  ======
 
-The change now uses INVx11 there (commit after 1cb9aa1); it keeps 39 cells.
+The change now uses INVx11 there (905d0b6); it keeps 39 cells.
 It has not been placed and routed: its first layout run is revision B's top
 in the next ``make signoff``, on revision A's newest top.

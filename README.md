@@ -146,7 +146,7 @@ The slice's ECO hands the repeater step the nets' database names too, as the top
 Open (the flat timing item is the row of `signoff/pending`):
 
 - Slice outputs into the top (review finding CL-9). The slice views carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110). On the top of run `slc_top_route_12` sign-off found eight slice output pins over it (worst `u_slice0/p0_parity_error`, 32.55 fF against 20.98), and flat timing one top pin over 320 ps behind them (`place17614/A`, 323.0 ps). The top's ECO now buffers such pins beside the slice, and on the trial top of run `slc_top_route_13` no pin is over its limit in either reading. It stays open until a `make signoff` from an empty folder shows it, since the step has run only in a resumed third round.
-- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`), and one INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps (run `slc_top_b_5`). The change now puts the near pair's inverter behind a repeater, holds the ring copy inverted so that the ring read takes one AO21 a bit (39 cells), and places each register on its data register's clock leaf a third of the way from the far pair to the near one. On the top of run `slc_top_route_12` (run `slc_top_b_8`) every top cell input then reads 293.0 ps at most, hold is met in flat timing (+1.7 ps at FF), and one slice pin reads over 220 ps (`u_slice2/cfg_no_promote[1]`, 234.9 ps, the slice's cells behind it 257.9 ps, within their limit). That pin is a row of `signoff/pending`; revision B's top has not been built on revision A's newest top, and it is not signed off.
+- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`), and one INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps (run `slc_top_b_5`). The change now puts the near pair's inverter behind a repeater, holds the ring copy inverted so that the ring read takes one AO21 a bit (39 cells), and places each register on its data register's clock leaf a third of the way from the far pair to the near one. On the top of run `slc_top_route_12` (run `slc_top_b_8`) every top cell input then reads 293.0 ps at most, hold is met in flat timing (+1.7 ps at FF), and one slice pin reads over 220 ps (`u_slice2/cfg_no_promote[1]`, 234.9 ps, the slice's cells behind it 257.9 ps, within their limit). The far pair's inverters are now INVx11 (905d0b6), which on the same wires read 217.9 ps at that pin and 307.4 ps at their own input, but have not been placed and routed. That pin is a row of `signoff/pending`; revision B's top has not been built on revision A's newest top, and it is not signed off.
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` held 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation. On the final top of run `slc_top_route_11` its vertical tracks carry 33.8% of their capacity in signal wire over the whole height and 50.1% between 240 and 320 um, against 8.6% and 29.2% in the west half (`scripts/strip_usage.py` on the final DEF; `runs/pictures/slc_top_route_11_congestion.png`). There is no bar for it, so it is no pending row.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
