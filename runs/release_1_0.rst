@@ -279,3 +279,35 @@ on those copies and changed for the next candidate:
 - Waiting. The slice's hand-off SDC (6.7 minutes) was the last step of its
   views, which the top's synthesis waits for. It is now a target of its own
   that ``make signoff`` asks for beside the top's stages (c0f06a1).
+
+A rehearsal of the top's ECO
+----------------------------
+
+The top's ECO of commit 9c69181 was run from the start, by make, on a copy
+of this run's build folder (``route.odb`` of this run, NUM_CORES=8). Its
+first round gave 18 slice outputs a buffer beside the pin and placed 500
+cells, like this run's first round (492)::
+
+   eco: 18 slice output buffers added
+   eco: 500 cells placed, 986 nets to route
+   top_eco: round 1: unmet setup -70.35 hold -44.67
+
+The second round stopped in its setup repair, which had stalled at
+-6.7 ps::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_23413_/Y' and net '_07917_' at grid (32775, 263625): found route to 1 pins, expected 8
+   Error: eco.tcl, 412 RSZ-0074
+
+This run's second round, without the slice output buffers, had not met it.
+The fourth round of run ``slc_top_route_11`` stopped the same way, and from
+the fourth round on the ECO estimates the nets that it changes from
+placement. Starting that estimate in the second round was tried twice on
+the rehearsal's first-round database, and both times ``repair_design``
+stopped at once with ``EST-0104`` (inconsistent parasitics state): once with
+the slice output buffers held do-not-touch, once without, and in both with
+no new net of the ECO's own in that round (no slew repeater, no trunk stage
+taken out). That change is not landed. The cause of EST-0104 here, and a
+second round that gets past RSZ-0074, are the next work before the next
+candidate run, which would otherwise stop in the same place: at a fixed
+thread count, a run from an empty folder builds the same ``route.odb`` as
+this run did.

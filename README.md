@@ -8,7 +8,7 @@ The picture is the routed top of run `slc_top_route_11` after its post-route ECO
 
 ## Status
 
-**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. Two fixes to the top's ECO have followed. It now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`), and given that pin at the start of the third round on a copy of the run's build folder, it routed with no violation (run `slc_top_route_12`). That top failed only `electrical` of its whole sign-off, on eight slice output pins over the views' capacitance limit, which the ECO's `repair_design` counted and left. The ECO now gives each slice output whose load comes within 1 fF of that limit a BUFx4 beside the pin. With the third round redone so on a copy (run `slc_top_route_13`, `runs/slc_top_route_13.rst`, commit 7ecbb0b), nine pins got one, the round met at +3.8 ps setup and +5.1 ps hold, the whole sign-off passed every check but the pending row that the fix had emptied, which is now removed, and flat timing passed at every corner and mode with no pin over its limit. Neither fix has yet run in a `make signoff` from an empty folder, which is the next release candidate run. The figures below are those of the runs that each row names.
+**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. Two fixes to the top's ECO have followed. It now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`), and given that pin at the start of the third round on a copy of the run's build folder, it routed with no violation (run `slc_top_route_12`). That top failed only `electrical` of its whole sign-off, on eight slice output pins over the views' capacitance limit, which the ECO's `repair_design` counted and left. The ECO now gives each slice output whose load comes within 1 fF of that limit a BUFx4 beside the pin. With the third round redone so on a copy (run `slc_top_route_13`, `runs/slc_top_route_13.rst`, commit 7ecbb0b), nine pins got one, the round met at +3.8 ps setup and +5.1 ps hold, the whole sign-off passed every check but the pending row that the fix had emptied, which is now removed, and flat timing passed at every corner and mode with no pin over its limit. Neither fix has yet run in a `make signoff` from an empty folder. A rehearsal of the whole top ECO of commit 9c69181 from that run's routed top stopped in its second round, when the resizer failed to build a net's tree from its global route (RSZ-0074), after the first round had buffered 18 slice outputs; that must be mended before the next candidate run (`runs/release_1_0.rst`, A rehearsal of the top's ECO). The figures below are those of the runs that each row names.
 
 Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
 
