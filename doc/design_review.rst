@@ -198,5 +198,10 @@ The plan was reviewed against the requirements in independent passes that had no
      - serious
      - The top's ECO measures each slice output's load beyond its own pin and gives a pin within 1 fF of the limit a BUFx4 just outside the slice beside it. On a copy of run 12 (run ``slc_top_route_13``) nine pins got one, sign-off's electrical check and flat timing found no pin over its limit, and every other check of the whole sign-off passed. Open until a ``make signoff`` from an empty folder shows it.
      - ``signoff`` electrical at the top, ``make slc_top-flat-timing``, ``runs/slc_top_route_13.rst``
+   * - CL-10
+     - The top's ECO, run from the start on the routed top of release candidate run 1 with the slice output buffers, stopped in its second round: the resizer's setup repair stalled at -6.7 ps and then could not build an 8-pin net's tree from its incremental global route (RSZ-0074). Estimating changed nets from placement from that round on, as the fourth round already does, stopped ``repair_design`` at once with EST-0104.
+     - serious
+     - None yet. Open: the next candidate run would stop in the same place at a fixed thread count.
+     - ``runs/release_1_0.rst``, A rehearsal of the top's ECO
 
 Both Murphi models end without error, as *Bakewell-SLC Murphi models* records. Bench results will be recorded with the runs.
