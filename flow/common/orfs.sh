@@ -124,21 +124,35 @@ case $stage in
       rm -f "$results"/5_4_eco*
       for step in extract repair; do
         stem="5_4_eco_${round}_$step"
-        if ! orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
-          RUN_LOG_NAME_STEM="$stem" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round; then
-          # A pin that the detailed router found without an access point
-          # (DRT-1231): the repair step once more in a new session, which
-          # takes up the wires beside the moved cells and beside those pins
-          # (flow/slc_top/eco.tcl). Any other failure stops the stage.
-          pins=$(grep -o 'Pin [^ ]* does not have access point' "$work/logs/asap7/$level/base/$stem.log" \
-            | cut -d' ' -f2 | sort -u | tr '\n' ' ' || true)
-          if [ "$step" != repair ] || [ -z "$pins" ]; then
+        # A failed repair step runs again in a new session, up to three times,
+        # while its log names something new: a pin that the detailed router
+        # found without an access point (DRT-1231), whose neighbours' wires
+        # are then taken up, or a net whose global route the resizer could
+        # not walk (RSZ-0074), which is then held do-not-touch from the start
+        # (flow/slc_top/eco.tcl). Any other failure stops the stage.
+        pins=${SLC_ECO_ACCESS_PINS:-}
+        nets=${SLC_ECO_HELD_NETS:-}
+        attempt=0
+        log_stem=$stem
+        until SLC_ECO_ACCESS_PINS="$pins" SLC_ECO_HELD_NETS="$nets" orfs "$DONT_USE_LAYOUT" run \
+          RUN_SCRIPT="$root/flow/$level/eco.tcl" RUN_LOG_NAME_STEM="$log_stem" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round; do
+          log="$work/logs/asap7/$level/base/$log_stem.log"
+          new_pins=$(grep -o 'Pin [^ ]* does not have access point' "$log" | cut -d' ' -f2 | sort -u || true)
+          new_nets=$(grep -o "RSZ-0074\] .* net '[^']*'" "$log" | sed "s/.* net '\([^']*\)'.*/\1/" | sort -u || true)
+          grown=0
+          for pin in $new_pins; do
+            case " $pins " in *" $pin "*) ;; *) pins="$pins $pin"; grown=1 ;; esac
+          done
+          for net in $new_nets; do
+            case " $nets " in *" $net "*) ;; *) nets="$nets $net"; grown=1 ;; esac
+          done
+          attempt=$((attempt + 1))
+          if [ "$step" != repair ] || [ "$grown" = 0 ] || [ "$attempt" -gt 3 ]; then
             exit 1
           fi
-          echo "top_eco: round $round: no access point for $pins; the repair step again"
-          SLC_ECO_ACCESS_PINS="${SLC_ECO_ACCESS_PINS:-} $pins" orfs "$DONT_USE_LAYOUT" run RUN_SCRIPT="$root/flow/$level/eco.tcl" \
-            RUN_LOG_NAME_STEM="${stem}_again" SLC_ECO_STEP=$step SLC_ECO_ROUND=$round
-        fi
+          echo "top_eco: round $round: the repair step again; pins without an access point:${pins:- none}; nets held:${nets:- none}"
+          log_stem="${stem}_again$attempt"
+        done
       done
       cp "$results/5_4_eco.odb" "$build/eco.odb"
       cp "$results/5_4_eco.sdc" "$build/eco.sdc"

@@ -389,10 +389,61 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Nets whose global route the resizer cannot walk
+# RSZ-0074 stops a repair when the incremental global route of a net reaches
+# fewer of its pins than the net has: in the second round of a rehearsal on
+# release candidate run 1 (net _07917_, 1 of 8 loads) and in the fourth round
+# of run slc_top_route_11. Such a net is held do-not-touch and the repair
+# runs again from where it stopped; if the same net stops it again, the
+# changed nets are routed globally first. The stage (flow/common/orfs.sh)
+# runs the step again in a new session with the nets named in
+# SLC_ECO_HELD_NETS when the session itself ends on the error. The hold is
+# released after the repairs.
+set held_nets {}
+proc hold_net {block name} {
+  global held_nets
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco: no net $name to hold"
+  }
+  $net setDoNotTouch 1
+  lappend held_nets $net
+}
+if {[info exists ::env(SLC_ECO_HELD_NETS)]} {
+  foreach name [string trim $::env(SLC_ECO_HELD_NETS)] {
+    hold_net $block $name
+    puts "eco: net $name held do-not-touch from the start"
+  }
+}
+proc repair_holding {block args} {
+  set stopped {}
+  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {{*}$args} message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
+      return
+    }
+    if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $text -> name]} {
+      error $message
+    }
+    if {[lsearch -exact $stopped $name] >= 0} {
+      puts "eco: RSZ-0074 again on net $name; changed nets routed globally"
+      global_route -end_incremental -congestion_iterations 30
+      global_route -start_incremental
+    } else {
+      hold_net $block $name
+      lappend stopped $name
+      puts "eco: RSZ-0074 on net $name; net held do-not-touch, [lindex $args 0] again"
+    }
+  }
+  error "eco: [lindex $args 0] stopped on RSZ-0074 twelve times"
+}
+
 # Buffers for the rest. Registers and clock gates keep their size: a larger
 # one would move and take its clock net with it.
 set_dont_use {SDFH* DFFH* ICG*}
-repair_design -slew_margin $slew_margin -verbose
+repair_holding $block repair_design -slew_margin $slew_margin -verbose
 
 # Setup
 # Sizing, buffering and threshold swaps within LVT and RVT, on the extracted
@@ -409,13 +460,17 @@ if {$late_round} {
   set setup_margin 5
   set setup_options {-skip_pin_swap -skip_buffering -skip_gate_cloning}
 }
-repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
+repair_holding $block repair_timing -setup -setup_margin $setup_margin {*}$setup_options -verbose
 
 # Hold
-repair_timing -hold -hold_margin $hold_margin -verbose
+repair_holding $block repair_timing -hold -hold_margin $hold_margin -verbose
 foreach buffer $out_buffers {
   $buffer setDoNotTouch 0
 }
+foreach net $held_nets {
+  $net setDoNotTouch 0
+}
+puts "eco: [llength $held_nets] nets were held do-not-touch during the repairs"
 report_eco "after repair"
 
 # Clock leaf nets
@@ -673,8 +728,8 @@ foreach net [$block getNets] {
 # A pin that the old wires beside it leave without an access point stops the
 # router (DRT-1231): in the third round of release candidate run 1, the scan
 # input of u_status_copy.copy_way_mask[53] 20 minutes into the detailed route,
-# on a net that the round had not touched. The stage then runs this step once
-# more in a new session (flow/common/orfs.sh) with those pins in
+# on a net that the round had not touched. The stage then runs this step again
+# in a new session (flow/common/orfs.sh) with those pins in
 # SLC_ECO_ACCESS_PINS, and the wires of every net on a cell beside a moved
 # cell or beside the cell of such a pin are taken up too; those nets keep
 # their guides from the first global route. Run again in the same session
