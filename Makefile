@@ -289,13 +289,23 @@ signoff-run-slc_top_b: slc_top_b-final eco-sources signoff-run-slc_slice_b
 
 # Each script is a target of its own, so that make -k checks runs them all
 # and lists every miss (make signoff does so).
-CHECKS = checks-floorplan checks-vt checks-ir slc_slice-clock checks-fourstate scan-shift \
+CHECKS = checks-floorplan checks-tracks checks-tracks-break checks-vt checks-ir slc_slice-clock checks-fourstate scan-shift \
   slc_top-flat-timing slc_slice-handoff-check slc_top-handoff-check
-.PHONY: $(CHECKS) checks-floorplan checks-vt checks-ir checks-fourstate
+.PHONY: $(CHECKS) checks-floorplan checks-tracks checks-tracks-break checks-vt checks-ir checks-fourstate
 checks: $(CHECKS)
 checks-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --level slc_slice --odb $(SLICE)/place.odb
 	$(PYTHON) scripts/check_floorplan.py --level slc_top --odb $(TOP)/place.odb
+
+# Reserved M7 tracks on the final top, and on a copy with a wire laid on one
+checks-tracks:
+	$(PYTHON) scripts/check_floorplan.py --level slc_top --odb $(TOP)/final.odb --only tracks
+checks-tracks-break:
+	@mkdir -p build/checks
+	$(PYTHON) scripts/break_track.py $(TOP)/final.odb build/checks/track_break.odb
+	$(PYTHON) scripts/check_floorplan.py --level slc_top --odb build/checks/track_break.odb --only tracks \
+	  >build/checks/track_break.log 2>&1; status=$$?; cat build/checks/track_break.log; \
+	  test $$status = 1 && grep -q '^FAIL tracks: nothing on M7 touches a reserved track' build/checks/track_break.log
 checks-vt:
 	$(PYTHON) scripts/count_vt.py $(SLICE)/final.v
 	$(PYTHON) scripts/count_vt.py $(TOP)/final.v

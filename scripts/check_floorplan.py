@@ -452,16 +452,19 @@ def check_tracks(design, report):
             continue
         decoder = odb.dbWireDecoder()
         decoder.begin(wire)
-        points = []
+        x = None
         kind = decoder.next()
         while kind != odb.dbWireDecoder.END_DECODE:
-            if kind in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT):
-                points = []
             if kind in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
                 layer = decoder.getLayer()
                 x = decoder.getPoint()[0]
                 if layer is not None and layer.getName() == "M7" and m7_reserved(x - 16, x + 16):
-                    used.append(f"wire of {net.getName()}")
+                    used.append(f"wire of {net.getName()} at x {design.um(x):.3f}")
+            elif kind in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA) and x is not None:
+                via = decoder.getVia() if kind == odb.dbWireDecoder.VIA else decoder.getTechVia()
+                layers = (via.getBottomLayer().getName(), via.getTopLayer().getName())
+                if "M7" in layers and m7_reserved(x - 16, x + 16):
+                    used.append(f"via {via.getName()} of {net.getName()} at x {design.um(x):.3f}")
             kind = decoder.next()
     report.item("tracks", not used, "nothing on M7 touches a reserved track" + (f": {len(used)}, e.g. {used[0]}" if used else ""))
 

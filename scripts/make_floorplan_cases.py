@@ -5,6 +5,10 @@ slc_top_planned.def places the macros as scripts/floorplan_top.py plans them,
 and slc_top_slice_moved.def is the same with slice 2 moved 20 um south, which
 widens one channel past the limit and narrows the next one to nothing. The
 slice stands in as an outline of its placed size.
+
+slc_top_tracks.def holds the top's M7 tracks, the obstructions over the
+reserved ones and a routed net on free tracks. slc_top_track_wire.def adds an
+M7 wire on a reserved track, and slc_top_track_via.def an M6 to M7 via on one.
 """
 
 import argparse
@@ -65,6 +69,51 @@ def top_def(path, fp, moved):
         out.write("\n".join(lines))
 
 
+# M7 track k at 16 + 64 k dbu; every third one is reserved
+M7_ORIGIN = 16
+M7_PITCH = 64
+
+
+def track_def(path, fp, fault):
+    dbu = 1000
+    die = [round(v * dbu) for v in fp["die"]]
+    last = (die[2] - M7_ORIGIN - M7_PITCH // 2) // M7_PITCH
+    reserved = range(0, last + 1, 3)
+    rows = (die[3] - die[1] - M7_ORIGIN) // M7_PITCH + 1
+
+    def track_x(k):
+        return M7_ORIGIN + k * M7_PITCH
+
+    lines = [
+        f"# {HEADER}",
+        "# slc_top M7 tracks and reserved-track obstructions"
+        + {None: "", "wire": ", with a wire on a reserved track", "via": ", with a via on a reserved track"}[fault],
+        "VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', "DESIGN slc_top ;", f"UNITS DISTANCE MICRONS {dbu} ;",
+        f"DIEAREA ( {die[0]} {die[1]} ) ( {die[2]} {die[3]} ) ;",
+    ]
+    for first in (1, 2):
+        lines.append(f"TRACKS X {track_x(first)} DO {(last - first) // 3 + 1} STEP {3 * M7_PITCH} LAYER M7 ;")
+    lines.append(f"TRACKS Y {M7_ORIGIN} DO {rows} STEP {M7_PITCH} LAYER M7 ;")
+    lines.append(f"BLOCKAGES {len(reserved)} ;")
+    for k in reserved:
+        lines.append(f"    - LAYER M7 RECT ( {track_x(k) - 16} {die[1]} ) ( {track_x(k) + 16} {die[3]} ) ;")
+    lines.append("END BLOCKAGES")
+
+    # a net on free tracks k = 301 and 302, and the fault near them on k = 300
+    free_x, next_x, bad_x = track_x(301), track_x(302), track_x(300)
+    y0, y1 = 100016, 200016
+    routes = [f"+ ROUTED M7 ( {free_x} {y0} ) ( * {y1} )",
+              f"NEW M6 ( {free_x} {y1} ) ( {next_x} * ) VIA67",
+              f"NEW M7 ( {next_x} {y1} ) ( * {y1 + 20000} )"]
+    if fault == "wire":
+        routes.append(f"NEW M7 ( {bad_x} {y0} ) ( * {y0 + 5000} )")
+    elif fault == "via":
+        routes.append(f"NEW M6 ( {free_x} {y0} ) ( {bad_x} * ) VIA67")
+    lines += ["NETS 1 ;", "    - probe", "      " + "\n      ".join(routes) + " ;", "END NETS", "END DESIGN", ""]
+    with open(path, "w") as out:
+        out.write("\n".join(lines))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases", "floorplan"))
@@ -76,6 +125,9 @@ def main():
     fp = floorplan_top.plan(lef, QUEUE_LEF)
     top_def(os.path.join(args.out, "slc_top_planned.def"), fp, moved=False)
     top_def(os.path.join(args.out, "slc_top_slice_moved.def"), fp, moved=True)
+    track_def(os.path.join(args.out, "slc_top_tracks.def"), fp, None)
+    track_def(os.path.join(args.out, "slc_top_track_wire.def"), fp, "wire")
+    track_def(os.path.join(args.out, "slc_top_track_via.def"), fp, "via")
     print(f"make_floorplan_cases: wrote {args.out}")
 
 

@@ -142,10 +142,12 @@ revision_b: slc_slice_b-views slc_top_b-views
 # comes after routing, so the placed databases, and with them the floorplan
 # check, are revision A's.
 # Each script is a target of its own, so that make -k checks_b runs them all
-CHECKS_B = checks_b-vt checks_b-ir checks_b-clock checks_b-fourstate checks_b-scan checks_b-flat \
+CHECKS_B = checks_b-tracks checks_b-vt checks_b-ir checks_b-clock checks_b-fourstate checks_b-scan checks_b-flat \
   slc_slice_b-handoff-check slc_top_b-handoff-check
 .PHONY: checks_b $(CHECKS_B)
 checks_b: $(CHECKS_B)
+checks_b-tracks:
+	$(PYTHON) scripts/check_floorplan.py --level slc_top --odb $(TOP_B)/final.odb --only tracks
 checks_b-vt:
 	$(PYTHON) scripts/count_vt.py $(SLICE_B)/final.v
 	$(PYTHON) scripts/count_vt.py $(TOP_B)/final.v

@@ -109,7 +109,7 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: sign-off of the sources (lock, design, bench, mutants) at both levels, revision B's sources with its bench and model tests, the reset-gate proofs, the slice flow through placement with its scan shift, early sign-off of both levels, the floorplan and IR split checks with their failing cases |
+| `bash .ci/run` | the test command: sign-off of the sources (lock, design, bench, coverage, mutants) at both levels of both revisions, four runs beside the slice's placement, revision B's model tests, the reset-gate proofs, the slice flow through placement with its scan shift, early sign-off of both levels, the floorplan, reserved-track and IR split checks with their failing cases |
 | `make slc_slice-place`, `make slc_top-place` | synthesis, floorplan and placement of a level; each stage reruns when its inputs' content changes |
 | `make model` | the Murphi models (outside CI, about five minutes) |
 | `python3 -m pytest model/` | the reference model's tests |
@@ -126,8 +126,8 @@ The project needs OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its 
 | `make slc_slice-handoff-break` | a copy of the slice's SDC with the port `scan_en` renamed, which the read-back must reject |
 | `make manifest` | every hand-off view of both levels and revisions (GDS, LEF, Liberty at each corner, netlist, SPEF, the SDC of each mode and corner) with its MD5 sum and size in `build/manifest.tsv` (`scripts/write_manifest.py`); fails on a view that is missing, empty or not copied from its level's final stage |
 | `make worst-paths LEVEL=... RUN=... COMMIT=...` | the worst setup paths at SS and hold paths at FF of a routed level, by class, into `runs/RUN_worst_paths.txt` (`scripts/worst_paths.tcl`) |
-| `make checks_b` | the targets of `make checks` on revision B's final netlists, databases and reports (the placed databases are revision A's) |
-| `make checks` | the targets that the sign-off command does not measure: floorplan and scan check of both placed levels, SLVT share, IR split, slice clock tree at each corner, four-state simulation, scan shift on the final netlists and flat timing |
+| `make checks_b` | the targets of `make checks` on revision B's final netlists, databases and reports, the reserved M7 tracks on revision B's final top among them (the placed databases are revision A's) |
+| `make checks` | the targets that the sign-off command does not measure: floorplan and scan check of both placed levels, the reserved M7 tracks on the final top (`checks-tracks`) and on a copy of it with a wire laid on one, which must fail (`checks-tracks-break`), SLVT share, IR split, slice clock tree at each corner, four-state simulation, scan shift on the final netlists and flat timing |
 | `make slc_top-flat-timing` | flat timing of the top with each slice copy's netlist and extracted wires, one session for each corner and mode (`scripts/flat_timing.sh`), with every pin's slew against its Liberty and SDC limits, the cells behind the slice inputs, and the clock skew across each slice's edge; fails on a negative worst slack or a pin over its limit |
 | `make slc_slice-clock` | insertion delay, skew by clock group and clock-pin slew of the routed slice at each corner |
 | `make scan-shift`, `make scan-shift-break` | scan shift through every chain of the final netlists, and the broken-chain case that must fail |
