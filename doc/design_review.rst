@@ -71,7 +71,7 @@ The plan was reviewed against the requirements in independent passes that had no
    * - DR-12
      - M7 straps two tracks wide (0.096 um) are not a legal width, and the next legal width covers a reserved track.
      - minor
-     - Single 0.032 um straps on free M7 tracks, a pair every 165 tracks.
+     - Single 0.032 um straps on free M7 tracks, a pair every 48 tracks.
      - Floorplan check, routing and DRC in sign-off
    * - DR-13
      - Slices flush with the east edge leave no room at the die edge for the result port buffers.

@@ -4,8 +4,6 @@ Bakewell-SLC integration notes
 
 Bakewell-SLC is delivered as one hard macro, ``slc_top``, 298.944 x 639.36 um (191,133 um2, run ``slc_top_route_11``), that holds four copies of the hardened slice ``slc_slice``. It uses metal up to M7. Clients enter on the west edge, results leave on the east edge, the register ring is on the north edge, and the test ports are on the south edge. Port behaviour is in *Bakewell-SLC ports and registers*, and the design in *Bakewell-SLC specification*.
 
-Items marked *planned* are not built yet.
-
 Views
 =====
 
@@ -111,7 +109,7 @@ Every third M7 track across the block is left empty for the camera and display l
 Power pins
 ==========
 
-``VDD`` and ``VSS`` are M7 straps of single 0.032 um wires over the full height of the block, a pair every 10.56 um (165 tracks), with ``VDD`` on tracks k = 165 i + 1 and ``VSS`` on k = 165 i + 83 (planned). The chip feeds them from above at any point along their length. The block's static IR drop is at most 2% of the supply counted from these pins, 1% inside a slice and 1% in the top, with the macros counted at 3 mW per ``fakeram_256x128`` and 1.5 mW per two-port macro. The block has one supply domain.
+``VDD`` and ``VSS`` are M7 straps of single 0.032 um wires over the full height of the block, a pair every 3.072 um (48 tracks), with ``VDD`` on tracks k = 48 i + 7 and ``VSS`` on k = 48 i + 31. The chip feeds them from above at any point along their length. The block's static IR drop is at most 2% of the supply counted from these pins, 1% inside a slice and 1% in the top, with the macros counted at 3 mW per ``fakeram_256x128`` and 1.5 mW per two-port macro. The block has one supply domain.
 
 Scan
 ====

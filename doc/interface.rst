@@ -66,7 +66,7 @@ Ports of slc_top
      - in
      - 25
      - clk
-     - Transaction ID, returned unchanged
+     - Transaction ID, returned unchanged. The block does not interpret it, so ids may repeat
    * - ``resP_valid``
      - out
      - 1
@@ -244,7 +244,7 @@ With no contention a request accepted in cycle n has its result valid at the por
 Throughput
 ----------
 
-A pipe processes at most one lookup or flush per cycle, so the block can take four requests per cycle only when they spread over the pipes. The workload is *well-spread* when the four requests offered in one cycle go to four different pipes, each pipe receives one request every two cycles, and the sets within a pipe are uniformly distributed. On such a workload the block accepts four requests in every cycle, also when every lookup misses and whatever the way masks are. The bench's workload run reports the accepted requests per cycle over at least 4,000 cycles after warm-up as ``FIGURE lookups_per_cycle``, and the specification's goal is at least 3.99.
+A pipe processes at most one lookup or flush per cycle, so the block can take four requests per cycle only when they spread over the pipes. The workload is *well-spread* when the four requests offered in one cycle go to four different pipes, each pipe receives a request in every second cycle, and the sets within a pipe are uniformly distributed. On such a workload the block accepts four requests in every cycle, also when every lookup misses and whatever the way masks are. Every request of such a workload has its result valid in cycle n + 9, where n is the cycle that accepted it, as long as the result links are ready. The bench's workload run reports the accepted requests per cycle over at least 4,000 cycles after warm-up as ``FIGURE lookups_per_cycle``, and the specification's goal is at least 3.99.
 
 Addressing
 ==========
@@ -329,7 +329,7 @@ An entry fails parity when ``^entry[31:0]`` is 1, so a flipped spare bit is a pa
 Tree PLRU
 ---------
 
-Each set has ``WAYS`` - 1 PLRU bits in heap order. Bit n - 1 belongs to node n. The root is node 1, node n has children 2n (left, lower-numbered ways) and 2n + 1, and way w is the leaf node ``WAYS`` + w. A node bit of 0 means the victim lies in the left subtree.
+Each set has ``WAYS`` - 1 PLRU bits in heap order. Bit n - 1 belongs to node n. The root is node 1, node n has children 2n (left) and 2n + 1, and way w is the leaf node ``WAYS`` + w. A node bit of 0 means the victim lies in the left subtree.
 
 * *Promote way w*: every node on the path from the root to leaf w is set to point away from w (1 where the path goes left, 0 where it goes right).
 * *Victim among allowed ways A*: start at the root. At each node take the side its bit points to, unless that subtree holds no way of A, in which case take the other side. The leaf reached is the victim. A is never empty when this is used.
@@ -389,7 +389,7 @@ A pipe writes an entry only when the table above changes one of its fields: an a
 
 In every lookup result ``kind`` = 0, ``client``, ``id``, ``op`` and ``addr`` come from the request, and ``set`` is the hashed set. ``parity_error`` = 1 when any of the ``WAYS`` entries of the set, as read by this lookup, fails parity. Each result with ``parity_error`` = 1 adds one to PARITY_COUNT.
 
-Example. Write of line A with sectors 01 misses and allocates way 3 of an empty set: hit 0, fetch 01, way 3, fill 1, victim_valid 0, and the entry holds valid 01, dirty 01. A read of A with sectors 11 then matches: hit 0, fetch 10, way 3, fill 1. The data arrays fetch sector 1 alone and keep the dirty sector 0. The entry becomes valid 11, dirty 01.
+Example. Write of line A with sectors 01 misses and allocates way 0 of an empty set: hit 0, fetch 01, way 0, fill 1, victim_valid 0, and the entry holds valid 01, dirty 01. A read of A with sectors 11 then matches: hit 0, fetch 10, way 0, fill 1. The data arrays fetch sector 1 alone and keep the dirty sector 0. The entry becomes valid 11, dirty 01.
 
 Ordering and meeting cases
 ==========================
@@ -491,7 +491,7 @@ A command is a write to WALK_CMD. The core takes every such write, counts it in 
      - Open the clock of S, then walk virtual slice S back to S if it is mapped elsewhere
      - Walker busy (0). Slice S is on (2)
 
-STATUS[2] (busy) is set from the start of a command until its last walk has ended and, for a power-down, the clock of S has closed. A slice whose clock is closed keeps its tag and PLRU contents, all of them invalid after its power-down. Its result links hold ``resP_valid`` low.
+STATUS[2] (busy) is set from the start of a command until its last walk has ended and, for a power-down, the clock of S has closed. A command that the core takes as a walk ends is either rejected as busy (code 0) or checked on the idle walker. A slice whose clock is closed keeps its tag and PLRU contents, all of them invalid after its power-down. Its result links hold ``resP_valid`` low.
 
 A command written before every slice has finished its initialization is checked and counted at once, and its walk starts once initialization is done, with STATUS[2] set meanwhile.
 
@@ -596,7 +596,7 @@ Index is ``addr[7:0]``. Unlisted bits read 0 and ignore writes. Reset values are
      - 
      - [11:8]
      - 0xF
-     - Clock of slice 3..0 running
+     - Clock of slice 3..0 running. A slice's bit is set as a power-up of that slice starts, and cleared in the cycle in which busy ([2]) clears after its power-down
    * - 
      - 
      - 

@@ -251,7 +251,7 @@ Crossbar and throughput
 
 Each pipe has two request lanes from the top into its input FIFO of 8 entries. Lane 0 is granted round-robin among the clients whose hashed request wants the pipe, and lane 1 round-robin among the rest and the walker. The top holds 8 credits per pipe and spends one per lane write, so the FIFO never overflows. A credit comes back three cycles after its lane write (I pops, the pulse crosses back, the counter updates), so 3 credits would carry one lookup a cycle and 8 cover two lane writes a cycle for four cycles.
 
-Well-spread traffic means that the four requests offered in one cycle go to four different pipes, that each pipe receives one request every two cycles, and that sets within a pipe are uniform. Four lookups a cycle are then sustained for these reasons:
+Well-spread traffic means that the four requests offered in one cycle go to four different pipes, that each pipe receives a request in every second cycle, and that sets within a pipe are uniform. Four lookups a cycle are then sustained for these reasons:
 
 * Every client's head request finds lane 0 of its pipe free, so every client advances one request a cycle through R, Q, H and A.
 * Every pipe receives 0.5 lookups a cycle and can issue one a cycle. Its reads take half the cycles.
@@ -429,7 +429,7 @@ The macros stay unrotated, because their pins lie on the west edge on M4, and th
 
 The logic band below the row is 61.8 um tall. It holds the input FIFOs and issue logic at the west, the decision logic, write buffers and result FIFOs under each pipe, and the result registers at the east. We planned each PLRU macro at the north side of the band under the gap between its pipe's two pairs, but the band's west-to-east traffic and pipe 0's decision logic then met over a macro that blocks M1 to M4, and a trial global route overflowed there (run 1b). Each PLRU macro therefore stands on the south edge under its pipe's east pair, unrotated, with its pins facing west toward the middle of the pipe. The pin edge of every macro has a soft blockage 3 um deep in front of it, which global placement leaves free and in which the legalizer accepts tap cells. Partial blockages there stopped detailed placement on tap cells twice (runs 1a and 1c).
 
-The request lanes, configuration, clock, reset and scan pins (about 650) enter on the west edge. Each pipe's credit, flush acknowledge and parity pulses leave there with its lanes, and the status outputs ``init_done`` and ``idle`` beside the clock, because the walker that reads them stands in the top's west strip. The result links (242 pins) leave on the east edge. Both groups stand within the band on M4 and M6. No signal between a slice and the top's logic crosses a slice, and nothing leaves on the north or south edge. The status outputs stood on the east edge until run ``slc_slice_route_5``, which put them west (review finding RV3-5).
+The request lanes, configuration, clock, reset and scan pins (about 650) enter on the west edge. Each pipe's credit, flush acknowledge and parity pulses leave there with its lanes, and the status outputs ``init_done`` and ``idle`` beside the clock, because the walker that reads them stands in the top's west strip. The result links (242 pins) leave on the east edge. Both groups stand within the band on M4. No signal between a slice and the top's logic crosses a slice, and nothing leaves on the north or south edge. The status outputs stood on the east edge until run ``slc_slice_route_5``, which put them west (review finding RV3-5).
 
 Run ``slc_slice_place_1`` placed the slice with +74.6 ps of setup slack at the slow corner (ideal clocks, estimated parasitics), +4.0 ps of hold at the fast corner before any hold repair, and no global-route overflow. The macros have a typical view only, so these figures are estimates. The clock tree, routing and sign-off timing have not been run yet.
 
@@ -509,10 +509,10 @@ The 8 um east strip holds one buffer for each of the 968 result port bits. The s
      - Placement
    * - West
      - ``clk``, ``rst_n``, ``reqN_*`` (264 pins)
-     - Clients near the middle of the edge, on M4 and M6
+     - Clients near the middle of the edge, on M4
    * - East
      - ``resP_*`` (968 pins)
-     - Each slice's two links on that slice's rows, on M4 and M6
+     - Each slice's two links on that slice's rows, on M4
    * - North
      - ``ring_*`` (104 pins)
      - Over the west strip, on M5
@@ -557,11 +557,11 @@ Power plan
    * - Level
      - Grid
    * - ``slc_slice``
-     - M1 rails on the cell rows. M5 straps 0.12 um wide, a VDD and VSS pair every 4.32 um, joined to the rails by via stacks and to the macros' M4 supply pins. M6 straps 0.288 um wide, a pair every 8.64 um, which are also the slice's supply pins
+     - M1 rails on the cell rows. M5 straps 0.12 um wide, a VDD and VSS pair every 5.4 um, joined to the rails by via stacks and to the macros' M4 supply pins. M6 straps 0.288 um wide, a pair every 5.4 um, which are also the slice's supply pins
    * - ``slc_top``
-     - The same M1, M5 and M6 grid in the strips and channels. M7 straps of single 0.032 um wires, a VDD and VSS pair every 10.56 um over the whole die, which are the top's supply pins and feed the slices' M6 pins where they cross
+     - M1 and M2 rails and the same M5 and M6 straps in the strips and channels. M7 straps of single 0.032 um wires, a VDD and VSS pair every 3.072 um over the whole die, which are the top's supply pins and feed the slices' M6 pins where they cross
 
-M7 has a 0.064 um pitch, and every third track is left empty for the camera and display links that cross the block, by signal routing and supply alike. The next legal M7 width after 0.032 um is 0.16 um, which would cover a reserved track, so every strap is a single minimum-width wire on a free track. The pair pitch of 10.56 um is 165 tracks, a multiple of three, so the straps keep the same place relative to the reserved tracks across the die. In each 165 tracks, 55 are reserved, 2 carry the supply and 108 are left for signals.
+M7 has a 0.064 um pitch, and every third track is left empty for the camera and display links that cross the block, by signal routing and supply alike. The next legal M7 width after 0.032 um is 0.16 um, which would cover a reserved track, so every strap is a single minimum-width wire on a free track. The pair pitch of 3.072 um is 48 tracks and ``VSS`` lies 24 tracks after ``VDD``, both multiples of three, so the straps keep the same place relative to the reserved tracks across the die. In each 48 tracks, 16 are reserved, 2 carry the supply and 30 are left for signals.
 
 IR budget
 ---------
@@ -575,32 +575,32 @@ The static drop limit of 2% per rail is shared between the levels, because their
    * - Path (worst, estimate)
      - Level
      - Drop (mV)
-   * - M1 rail between M5 straps, 4.32 um, 1.6 uA/um
-     - slice
-     - 0.3
-   * - Via stack M1 to M5, 7 uA
+   * - M1 rail between M5 straps, 5.4 um, 1.6 uA/um
      - slice
      - 0.4
-   * - M5 strap between M6 straps, 8.64 um, 13 uA/um
+   * - Via stack M1 to M5, 9 uA
      - slice
-     - 0.5
-   * - Via M5 to M6, 0.11 mA
+     - 0.6
+   * - M5 strap between M6 straps, 5.4 um, 16 uA/um
      - slice
-     - 0.5
+     - 0.2
+   * - Via M5 to M6, 0.09 mA
+     - slice
+     - 0.4
    * - Slice total
      - 
-     - 1.7 of 7
-   * - Via M6 to M7: 60 mA over 21 x 16 = 336 crossings, single cut
+     - 1.6 of 7
+   * - Via M6 to M7: 60 mA over 28 x 77 = 2,156 crossings, one cut counted each
      - top
-     - 1.5
-   * - M6 pin between M7 straps, 10.56 um, 17 uA/um
+     - 0.2
+   * - M6 pin between M7 straps, 3.072 um, 9 uA/um
      - top
-     - 0.3
+     - under 0.1
    * - Top total
      - 
-     - 1.8 of 7
+     - 0.2 of 7
 
-The tag macros draw about 3 uA/um2, 60% more than the average, which the margin covers. The M7 pitch is the widest that keeps the top's share under a third of its budget with single-cut vias, leaving the rest for the cell power estimate. The sign-off IR check replaces these figures.
+The tag macros draw about 3 uA/um2, 60% more than the average, which the margin covers. With a pair of M7 straps every 3.072 um, the top's estimate is about 3% of its budget even with one cut counted per crossing. The sign-off IR check replaces these figures.
 
 The rows leave out two parts of the top. The west strip and the client queue macros hang on the same M1, M5 and M6 grid as the slice, and we have no per-strip current estimate for them, so the sign-off IR check is their only figure. It found 1.52% at client queue 2 on the routed top of run ``slc_top_route_3e``, where the queue's M4 rails were fed by the core's M5 straps 5.4 um apart. Each queue now has its own M5 straps 2.16 um apart, and the routed top of run ``slc_top_route_5`` drops 0.79% (VDD) and 0.90% (VSS) at its worst point.
 
