@@ -230,4 +230,6 @@ case $stage in
 esac
 }
 
-main "$@"
+# exit on the same line: bash reads on from this file after main returns,
+# and an edit to it while a stage runs would otherwise be run as well
+main "$@"; exit
