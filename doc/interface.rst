@@ -532,7 +532,7 @@ Every register of the map lives in the core domain. A write crosses to the core 
 * the frame is a write and the handshake of an earlier write has not finished, or
 * the frame is a read and an earlier write is still pending.
 
-So once a write is answered, every later answered read sees its effect, and a later write is answered only after the core has applied the earlier one. In particular, after a WALK_CMD write, STATUS is answered only once it shows the core's response to that command, and STATUS[27:24] then equals the number of WALK_CMD writes since the core reset, mod 16. A write to a read-only register (STATUS, REMAP, PARITY_COUNT) is answered like any other write and then ignored. Frames to unused indices of the window are answered (read 0, write ignored) in every case except while the ring node itself is in reset.
+So once a write is answered, every later answered read sees its effect, and a later write is answered only after the core has applied the earlier one. In particular, after a WALK_CMD write, STATUS is answered only once it shows the core's response to that command, and STATUS[27:24] then equals the number of WALK_CMD writes since the core reset, mod 16. With the clocks of ``func`` and no reset in between, a read that reaches the node 9 or more ring cycles after the latest answered write to a register of the map is answered, so a master that resends a refused read is answered within about 10 ring cycles of the write's answer. A write to a read-only register (STATUS, REMAP, PARITY_COUNT) is answered like any other write and then ignored. Frames to unused indices of the window are answered (read 0, write ignored) in every case except while the ring node itself is in reset.
 
 Register map
 ------------

@@ -234,10 +234,10 @@ index 7e08035..c287b2e 100644
  
  @pytest.mark.parametrize("ways", [12, 16, 20])
 diff --git a/tb/slc_tb.sv b/tb/slc_tb.sv
-index 7464ace..fddbd72 100644
+index 71c217d..19769a0 100644
 --- a/tb/slc_tb.sv
 +++ b/tb/slc_tb.sv
-@@ -834,6 +834,17 @@ module slc_tb;
+@@ -886,6 +886,17 @@ module slc_tb;
      expect_register(REG_WAY_MASK + part, 32'(mask), "WAY_MASK read after its write");
    endtask
  
@@ -255,7 +255,7 @@ index 7464ace..fddbd72 100644
    task automatic random_hash_masks();
      for (int j = 0; j < SET_BITS; j++)
        write_set_mask(j, model.chance(50) ? '0 : SET_MASK_BITS'(model.random32() & model.random32()));
-@@ -897,10 +908,11 @@ module slc_tb;
+@@ -949,10 +960,11 @@ module slc_tb;
      closing = 1'b0;
    endfunction
  
@@ -268,7 +268,7 @@ index 7464ace..fddbd72 100644
      waited = 0;
      do begin
        ring_read(REG_STATUS, status);
-@@ -1220,7 +1232,7 @@ module slc_tb;
+@@ -1272,7 +1284,7 @@ module slc_tb;
  
    // Configuration as the model holds it
    task automatic check_configuration(string what, bit enabled);
@@ -416,7 +416,7 @@ index bc83824..4f99839 100644
        end
  
 diff --git a/tb/slc_tb_tests.svh b/tb/slc_tb_tests.svh
-index 4d51077..6983a23 100644
+index 0e26edc..8481257 100644
 --- a/tb/slc_tb_tests.svh
 +++ b/tb/slc_tb_tests.svh
 @@ -143,6 +143,10 @@
@@ -617,7 +617,7 @@ index 4d51077..6983a23 100644
    endtask
  
    // Results recorded since timings was last cleared, in transfer order
-@@ -1158,8 +1327,15 @@
+@@ -1173,8 +1342,15 @@
        write_slice_mask(k, SLICE_MASK_BITS'(model.random32()));
      for (int p = 0; p < PARTS; p++)
        write_way_mask(p, WAYS'(model.random32()) | 16'h0101);
@@ -633,7 +633,7 @@ index 4d51077..6983a23 100644
      // Read-only and unused indices
      ring_write(REG_STATUS, 32'hFFFF_FFFF);
      ring_write(REG_REMAP, 32'h0000_001B);
-@@ -1183,13 +1359,17 @@
+@@ -1198,13 +1374,17 @@
        model.fail("a write frame already done came back with done clear");
      expect_register(REG_WAY_MASK, 32'(model.way_mask[0]), "WAY_MASK after a write frame that was already done");
  

@@ -711,9 +711,27 @@ module slc_tb;
   bit ring_reply_done = 1'b0;
   logic [31:0] ring_reply_data = '0;
 
+  // Reads behind a write
+  // The ring ports are the node's own, so a frame driven at a falling edge
+  // reaches the node at the next rising edge, and ring_cycle counts that edge
+  // by the falling edge after it. With the func clocks and no reset since the
+  // latest answered write, a read that reaches the node this many ring cycles
+  // after that write must be answered.
+  localparam int READ_BEHIND_WRITE_LIMIT = 9;
+  int reset_count = 0;
+  longint write_edge = -1;
+  int write_resets = 0;
+  int read_wait_worst = -1;
+  int read_refused_worst = -1;
+
+  always @(negedge rst_n or negedge ring_rst_n)
+    reset_count++;
+
   initial begin
     bit node_live;
     bit core_held;
+    bit out_of_reset;
+    int resets;
     bit ours;
     bit done;
     int tries;
@@ -732,12 +750,16 @@ module slc_tb;
         answered_ns = $realtime;
         node_live = ring_live_edges >= 2 && ring_rst_n;
         core_held = core_reset_ring_edges >= 2 && !rst_n;
+        out_of_reset = rst_n && ring_rst_n;
+        resets = reset_count;
         @(negedge ring_clk);
         done = ring_out_done === 1'b1;
         ours = ring_request_addr[15:8] == RING_WINDOW && !ring_request_done_in;
         check_frame(ours, done, node_live, core_held);
         if (ours && done && is_register(ring_request_addr[7:0]))
           model.frame_answered(answered_ns, ring_request_write, int'(ring_request_addr[7:0]));
+        if (ours && is_register(ring_request_addr[7:0]))
+          check_read_behind_write(done, tries > 0, ring_cycle, out_of_reset, resets);
         ring_in_valid = 1'b0;
         ring_in_write = 1'b0;
         ring_in_done = 1'b0;
@@ -770,6 +792,36 @@ module slc_tb;
       model.fail($sformatf("%s was answered while the ring node was in reset", name));
     if (ours && done && core_held && is_register(ring_request_addr[7:0]))
       model.fail($sformatf("%s was answered during a core reset", name));
+  endfunction
+
+  // The ring clock runs 0.35% slow, so the func clocks are matched within 1%.
+  function automatic bit func_clocks();
+    return !test_mode && !scan_en && period_ns > 1.25 * 0.99 && period_ns < 1.25 * 1.01 && ring_half_ns > 5.0 * 0.99
+           && ring_half_ns < 5.0 * 1.01;
+  endfunction
+
+  // Distances in ring cycles from the latest answered write to a register,
+  // counted where the frames reach the node. A read that waited came back not
+  // done at least once before its answer.
+  function automatic void check_read_behind_write(bit done, bit waited, longint node_edge, bit out_of_reset, int resets);
+    int distance;
+    if (ring_request_write) begin
+      if (done) begin
+        write_edge = out_of_reset ? node_edge : -1;
+        write_resets = resets;
+      end
+      return;
+    end
+    if (write_edge < 0 || !out_of_reset || resets != write_resets || !func_clocks())
+      return;
+    distance = int'(node_edge - write_edge);
+    if (!done && distance > read_refused_worst)
+      read_refused_worst = distance;
+    if (!done && distance >= READ_BEHIND_WRITE_LIMIT)
+      model.fail($sformatf("ring read of register %h reached the node %0d ring cycles after the latest answered write and came back not done",
+                           ring_request_addr, distance));
+    if (done && waited && distance > read_wait_worst)
+      read_wait_worst = distance;
   endfunction
 
   task automatic ring_access(input bit write, input logic [15:0] addr, input logic [31:0] data, input bit retry,
@@ -1295,6 +1347,8 @@ module slc_tb;
 
     drain();
     finished = 1'b1;
+    $display("ring reads behind a write: answered at most %0d ring cycles after it, left not done at most %0d after it",
+             read_wait_worst, read_refused_worst);
     $display("%0d requests, %0d results, %0d hits, %0d writebacks, %0d cycles", accepted_total, results_total, hits_total,
              model.writebacks, cycle);
     if (model.errors == 0 && outstanding.num() == 0)

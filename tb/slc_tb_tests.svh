@@ -1151,6 +1151,21 @@
     if (value !== 32'h0100_0F01)
       model.fail($sformatf("STATUS after reset and one command reads %h, expected 01000f01", value));
 
+    // Single reads 2 to 12 ring cycles behind a write. The core refreshes the
+    // ring copy every three ring cycles, so the gap before each write moves it
+    // one ring cycle on within that round, and the three writes at a distance
+    // meet every phase of it.
+    for (int distance = 2; distance <= 12; distance++)
+      for (int j = 0; j < 3; j++) begin
+        ring_cycles((3 - (distance + 1) % 3) % 3);
+        write_set_mask(j, SET_MASK_BITS'(model.random32()));
+        ring_cycles(distance - 2);
+        ring_frame(1'b0, {RING_WINDOW, 8'(REG_SET_MASK + j)}, 32'h0, done, data);
+        if (done && data !== 32'(model.set_mask[j]))
+          model.fail($sformatf("SET_MASK %0d read %0d ring cycles after its write gave %h, expected %h", j, distance, data,
+                               model.set_mask[j]));
+      end
+
     // Every writable register reads back
     for (int j = 0; j < SET_BITS; j++)
       write_set_mask(j, SET_MASK_BITS'(model.random32()));
