@@ -390,15 +390,19 @@ foreach inst [$block getInsts] {
 }
 
 # Nets whose global route the resizer cannot walk
-# RSZ-0074 stops a repair when the incremental global route of a net reaches
-# fewer of its pins than the net has: in the second round of a rehearsal on
-# release candidate run 1 (net _07917_, 1 of 8 loads) and in the fourth round
-# of run slc_top_route_11. Such a net is held do-not-touch and the repair
-# runs again from where it stopped; if the same net stops it again, the
-# changed nets are routed globally first. The stage (flow/common/orfs.sh)
-# runs the step again in a new session with the nets named in
-# SLC_ECO_HELD_NETS when the session itself ends on the error. The hold is
-# released after the repairs.
+# RSZ-0074 stops a repair when the global route of a net reaches fewer of its
+# pins than the net has: in the second round of the top of this session's
+# build and of a rehearsal on release candidate run 1 (net _07917_, 1 of 8
+# loads, at every attempt), and in the fourth round of run
+# slc_top_route_11. Such a net is held do-not-touch and the repair runs
+# again from where it stopped, which took the second round from 153 to 11
+# endpoints under the margin. The hold does not keep the resizer from the
+# net's tree, nor does routing the changed nets globally again, so when the
+# same net stops setup repair again, it runs again with fewer moves, down to
+# threshold swaps alone, and after that leaves the rest to the next round.
+# The stage (flow/common/orfs.sh) runs the step again in a new session with
+# the nets named in SLC_ECO_HELD_NETS when the session itself ends on the
+# error. The hold is released after the repairs.
 set held_nets {}
 proc hold_net {block name} {
   global held_nets
@@ -416,10 +420,17 @@ if {[info exists ::env(SLC_ECO_HELD_NETS)]} {
   }
 }
 proc repair_holding {block args} {
+  set setup [expr {[lsearch -exact $args -setup] >= 0}]
+  set sequences {{} unbuffer,vt_swap,sizeup,swap vt_swap,sizeup vt_swap}
+  set level 0
   set stopped {}
-  for {set attempt 1} {$attempt <= 12} {incr attempt} {
+  for {set attempt 1} {$attempt <= 16} {incr attempt} {
+    set command $args
+    if {$level > 0} {
+      lappend command -sequence [lindex $sequences $level]
+    }
     utl::teeStringBegin
-    set failed [catch {{*}$args} message]
+    set failed [catch {{*}$command} message]
     set text [utl::teeStringEnd]
     if {!$failed} {
       return
@@ -427,17 +438,23 @@ proc repair_holding {block args} {
     if {![regexp {RSZ-0074\] [^\n]* net '([^']+)'} $text -> name]} {
       error $message
     }
-    if {[lsearch -exact $stopped $name] >= 0} {
-      puts "eco: RSZ-0074 again on net $name; changed nets routed globally"
-      global_route -end_incremental -congestion_iterations 30
-      global_route -start_incremental
-    } else {
+    if {[lsearch -exact $stopped $name] < 0} {
       hold_net $block $name
       lappend stopped $name
       puts "eco: RSZ-0074 on net $name; net held do-not-touch, [lindex $args 0] again"
+      continue
     }
+    if {!$setup} {
+      error "eco: [lindex $args 0] stopped on RSZ-0074 at net $name twice"
+    }
+    incr level
+    if {$level >= [llength $sequences]} {
+      puts "eco: setup repair stopped on RSZ-0074 at net $name with every move sequence; the rest is left to the next round"
+      return
+    }
+    puts "eco: RSZ-0074 again on net $name; setup repair again with the moves [lindex $sequences $level]"
   }
-  error "eco: [lindex $args 0] stopped on RSZ-0074 twelve times"
+  error "eco: [lindex $args 0] stopped on RSZ-0074 sixteen times"
 }
 
 # Buffers for the rest. Registers and clock gates keep their size: a larger
