@@ -109,7 +109,7 @@ Every third M7 track across the block is left empty for the camera and display l
 Power pins
 ==========
 
-``VDD`` and ``VSS`` are M7 straps of single 0.032 um wires over the full height of the block, a pair every 3.072 um (48 tracks), with ``VDD`` on tracks k = 48 i + 7 and ``VSS`` on k = 48 i + 31. The chip feeds them from above at any point along their length. The block's static IR drop is at most 2% of the supply counted from these pins, 1% inside a slice and 1% in the top, with the macros counted at 3 mW per ``fakeram_256x128`` and 1.5 mW per two-port macro. The block has one supply domain.
+``VDD`` and ``VSS`` are M7 straps of single 0.032 um wires over the full height of the block, a pair every 3.072 um (48 tracks), with ``VSS`` on tracks k = 48 i + 7 and ``VDD`` on k = 48 i + 31 (98 and 97 straps, read on the final layout of run ``slc_top_route_14``). The chip feeds them from above at any point along their length. The block's static IR drop is at most 2% of the supply counted from these pins, 1% inside a slice and 1% in the top, with the macros counted at 3 mW per ``fakeram_256x128`` and 1.5 mW per two-port macro. The block has one supply domain.
 
 Scan
 ====

@@ -561,7 +561,7 @@ Power plan
    * - ``slc_top``
      - M1 and M2 rails and the same M5 and M6 straps in the strips and channels. M7 straps of single 0.032 um wires, a VDD and VSS pair every 3.072 um over the whole die, which are the top's supply pins and feed the slices' M6 pins where they cross
 
-M7 has a 0.064 um pitch, and every third track is left empty for the camera and display links that cross the block, by signal routing and supply alike. The next legal M7 width after 0.032 um is 0.16 um, which would cover a reserved track, so every strap is a single minimum-width wire on a free track. The pair pitch of 3.072 um is 48 tracks and ``VSS`` lies 24 tracks after ``VDD``, both multiples of three, so the straps keep the same place relative to the reserved tracks across the die. In each 48 tracks, 16 are reserved, 2 carry the supply and 30 are left for signals.
+M7 has a 0.064 um pitch, and every third track is left empty for the camera and display links that cross the block, by signal routing and supply alike. The next legal M7 width after 0.032 um is 0.16 um, which would cover a reserved track, so every strap is a single minimum-width wire on a free track. The pair pitch of 3.072 um is 48 tracks and ``VDD`` lies 24 tracks after ``VSS``, both multiples of three, so the straps keep the same place relative to the reserved tracks across the die. In each 48 tracks, 16 are reserved, 2 carry the supply and 30 are left for signals.
 
 IR budget
 ---------
