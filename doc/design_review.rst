@@ -201,7 +201,7 @@ The plan was reviewed against the requirements in independent passes that had no
    * - CL-10
      - The top's ECO, run from the start on the routed top of release candidate run 1 with the slice output buffers, stopped in its second round: the resizer's setup repair stalled at -6.7 ps and then could not build an 8-pin net's tree from its incremental global route (RSZ-0074). Estimating changed nets from placement from that round on, as the fourth round already does, stopped ``repair_design`` at once with EST-0104.
      - serious
-     - None yet. Open: the next candidate run would stop in the same place at a fixed thread count.
-     - ``runs/release_1_0.rst``, A rehearsal of the top's ECO
+     - When the same net stops setup repair twice, the repair runs again with fewer moves (unbuffer, threshold swap, sizing, pin swap, then fewer), and after the last leaves the rest to the next round. On a new build whose first round repeated the rehearsal's, the second round got past the stop with threshold swaps and sizing and met. Closed for this net; a release run from an empty folder has not yet run through it.
+     - ``runs/slc_top_route_14.rst``
 
 Both Murphi models end without error, as *Bakewell-SLC Murphi models* records. Bench results will be recorded with the runs.

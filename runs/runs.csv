@@ -88,3 +88,5 @@ slc_top_b_5,slc_top,final,5714c5d,7.0,0.0,2.5,0,0,,,"revision B attempt 3 (CTRL 
 slc_top_b_6,slc_top,final,6410103,7.0,0.0,2.3,0,0,,,"revision B attempt 4 (near pair behind a BUFx4 repeater, ring copy held inverted, one AO21 a bit; 39 cells; register halfway between the pairs) on the top of slc_top_route_12, by make on a copy: flat timing FAIL, far inverter inputs up to 454.9 ps and five far slice pins 220.1 to 271.8 ps at SS; near pair 189.4 ps at most; whole sign-off: rtl failed on the inverted copies (no RTL partner), slack failed only on its emptied pending row, electrical open, the other checks passed; rtl passed once the copies were listed under [[retimed]]"
 slc_top_b_7,slc_top,final,6410103,7.0,0.0,-20.8,0,0,,,"revision B attempt 5 (register a third of the way from the far pair, 39 cells) on the top of slc_top_route_12, by make on a copy: every cfg_no_promote edge within its limit at SS (slice pins 210.4 ps at most, far inverter inputs 319.1 ps at most); flat hold -20.8 ps at FF and -11.1 ps at TT from captured_data[8+bit] to no_promote[bit], the register on a clock leaf 75.7 ps later than its data register's"
 slc_top_b_8,slc_top,final,15db85e,7.0,0.0,1.7,0,0,,,"revision B attempt 6 (each CTRL register joins its data register's clock leaf, 39 cells) on the top of slc_top_route_12, by make on a copy: flat hold +1.7 ps at FF; top cell inputs 293.0 ps at most; one slice pin over 220 ps (u_slice2/cfg_no_promote[1] 234.9 ps, the cells behind it 257.9 ps at most); flat timing fails only on revision A's place17614/A of that top (321.6 ps); sign-off not run"
+slc_slice_route_13,slc_slice,final,a34ebfe,9.4,0.0,8.1,0,0,6569.9,44403,"built by make from an empty build folder on a new machine (make -j3 slc_top-route slc_slice_b-views NUM_CORES=8, working tree): eco.odb final.odb final.v final.def identical to slc_slice_route_10 (MD5); whole sign-off with the bench of e869fb9 SIGNOFF PASS (29 checks)"
+slc_top_route_14,slc_top,final,8bf2cb3,5.1,0.0,5.0,0,0,4186.0,34641,"built by make from an empty build folder in the same tree; ECO round 1 as the rehearsal on candidate run 1 (18 slice output buffers, 500 cells, -70.35/-44.67); round 2 stopped on RSZ-0074 at net _07917_ under 7a247a0 (twelve attempts in each of two sessions); with the move ladder of 8bf2cb3 resumed by make from round 1's database (SLC_ECO_ROUNDS=2 3): round 2 met +1.50/+4.62, round 3 met +5.09/+5.02; whole sign-off (no --record) SIGNOFF PASS (30 checks); flat timing PASS at every corner and mode (setup +4.8, hold +5.0, 0 pins over); reserved M7 tracks clear, the broken copy fails"

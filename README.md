@@ -8,7 +8,7 @@ The picture is the routed top of run `slc_top_route_11` after its post-route ECO
 
 ## Status
 
-**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder on a new machine (`runs/release_1_0.rst`), signed off both slices with `--release` (**SIGNOFF PASS**, `slc_slice` 28 checks, `slc_slice-b` 29), and the slice's databases repeat run `slc_slice_route_10` by MD5. It then stopped after 5 h 0 min in the third round of the top's post-route ECO, when the detailed router found no access point for the scan input of `u_status_copy.copy_way_mask[53]` (DRT-1231), so neither top was signed off in it. Two fixes to the top's ECO have followed. It now runs its repair step again in a new session when the router stops so, with the wires beside the moved cells and that pin taken up (`flow/common/orfs.sh`, `flow/slc_top/eco.tcl`), and given that pin at the start of the third round on a copy of the run's build folder, it routed with no violation (run `slc_top_route_12`). That top failed only `electrical` of its whole sign-off, on eight slice output pins over the views' capacitance limit, which the ECO's `repair_design` counted and left. The ECO now gives each slice output whose load comes within 1 fF of that limit a BUFx4 beside the pin. With the third round redone so on a copy (run `slc_top_route_13`, `runs/slc_top_route_13.rst`, commit 7ecbb0b), nine pins got one, the round met at +3.8 ps setup and +5.1 ps hold, the whole sign-off passed every check but the pending row that the fix had emptied, which is now removed, and flat timing passed at every corner and mode with no pin over its limit. Neither fix has yet run in a `make signoff` from an empty folder. A rehearsal of the whole top ECO of commit 9c69181 from that run's routed top stopped in its second round, when the resizer failed to build a net's tree from its global route (RSZ-0074), after the first round had buffered 18 slice outputs; that must be mended before the next candidate run (`runs/release_1_0.rst`, A rehearsal of the top's ECO). The figures below are those of the runs that each row names.
+**Release 1.0 is not declared.** Its first candidate run, `make -j2 signoff NUM_CORES=8 SIGNOFF_FLAGS=--release` in a fresh clone of commit 75b8678 with an empty build folder (`runs/release_1_0.rst`), signed off both slices with `--release` and stopped in the third round of the top's post-route ECO (DRT-1231), which the ECO now mends by running its repair step again. A rehearsal of the mended ECO from that run's routed top then stopped in its second round on RSZ-0074, a net whose global route reaches one of its eight pins. On a new machine both levels were built again by make from an empty build folder in the working tree (runs `slc_slice_route_13` and `slc_top_route_14`, `runs/slc_top_route_14.rst`). The slice's databases repeat run `slc_slice_route_10` by MD5, and its whole sign-off with the current bench ended **SIGNOFF PASS** (29 checks). The top's ECO met the same stop: holding the net do-not-touch did not keep the resizer from its tree. Setup repair now runs again with fewer moves when one net stops it twice (8bf2cb3), and the second round, resumed from the first round's database, met at +1.5 ps setup and +4.6 ps hold, the third at +5.1 and +5.0 ps. That top's whole sign-off ended **SIGNOFF PASS** (30 checks, `record` among them), flat timing passed at every corner and mode with no pin over its limit, and the reserved M7 tracks are clear on its final layout. It is not a release run, since the ECO script changed while the build ran, its second round was resumed by hand, and revision B, the sign-off runs and the checks were started by separate commands. Revision B's top on it (run `slc_top_b_9`) brings every `cfg_no_promote` pin within its limit, but the change's reroute left one revision A pin over (`u_slice0/cfg_slice_mask[28]`, 234.1 ps against 220 ps at SS) and one hold miss at FF (-2.5 ps), so revision B's top is not signed off. The figures below are those of the runs that each row names.
 
 Two revisions are built. Revision A is the frozen design. Revision B is revision A with the late no-promote change: CTRL[11:8] becomes `no_promote`, one bit per cache partition, whose lookups then leave the PLRU state unchanged, and each slice gets the bits on a new input `cfg_no_promote`.
 
@@ -20,14 +20,14 @@ The bench now checks way mask writes, and in revision B the no-promote bits, by 
 
 ### Revision A
 
-The slice is the database of run `slc_slice_route_10`, and its whole sign-off run with the tightened bench ended **SIGNOFF PASS** (29 checks, run `slc_slice_signoff_11`). The top is run `slc_top_route_11`, built by make on commit 69e42b5 from synthesis to GDS in a copy of run 10's build folder whose slice stages were up to date; its ECO's fourth round was resumed by hand after the resizer had stopped eight times (`runs/slc_top_route_11.rst`). Its first whole sign-off run failed only the `record` check, since the added drivers raised the cell area to 4,233.5 um2 against the 4,144.8 um2 recorded for run 10, and the second, with `--record`, ended **SIGNOFF PASS** (29 checks), the electrical check with the slice pins held to 220 ps among them. Revision A is signed off at both levels by the sign-off command on these databases; flat timing, one of the project's own checks, fails on four pins of run 11's top, and passes on the trial top of run `slc_top_route_13` (see Open). Run 10 remains the last `make signoff` from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`) and repeated runs `slc_slice_route_8` and `slc_top_route_8c` by MD5. The slice's ECO now hands the repeater step the nets' database names, and make on a copy of run 10's folder wrote the same databases as before (`runs/slc_slice_eco_2.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit 57d5a9e (20 steps passed, none failed, 21.5 minutes beside a revision B trial). On commit 22af373 its two model test steps had failed, because python3 lacked pytest and pip refused to install it; CI now installs it by apt. The commits after 57d5a9e change revision B's top change script, the run records and documents, and it was not run on them again.
+The slice is the database of run `slc_slice_route_10`, which run `slc_slice_route_13` repeats by MD5, and its whole sign-off on run 13 with the current bench ended **SIGNOFF PASS** (29 checks). The top is run `slc_top_route_14` (`runs/slc_top_route_14.rst`), built by make from an empty build folder in the working tree; its ECO's second and third rounds were run by make with `SLC_ECO_ROUNDS="2 3"` from the first round's database after the ECO script changed (8bf2cb3). Its whole sign-off run (without `--record`) ended **SIGNOFF PASS** (30 checks), `record` among them against the figures of run `slc_top_route_11`: 34,641 cells and 4,186.0 um2 of cell area. Flat timing and the reserved-track checks pass on it. The other scripts of `make checks` and the top's views and hand-off SDC were not run on it. Run 10 remains the last `make signoff` that ran to its end from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit 8bf2cb3 (23 steps passed, none failed, 32 minutes at nice 10 beside the top's ECO on 15 cores; 24.8 minutes on 6d470de beside the slice's routing). It now signs off the sources of all four configurations with coverage and mutants, in four runs beside the slice's placement, and checks the reserved-track cases. The commits after 8bf2cb3 change documents and run records only.
 
 The figures that each level's sign-off run compares with stand in `runs/signoff.csv`, written by the runs with `--record` (the top's of run `slc_top_route_11` and revision B's top of run `slc_top_b_3`; the slices' rows come from runs 10 and `slc_slice_b_1` through `scripts/signoff_figures.py`). The run records of revision A are `runs/slc_top_route_11.rst`, `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst` and `runs/slc_slice_eco_2.rst`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload` in the sign-off of `slc_top_route_11`, 69e42b5 |
-| Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency` in the sign-off of `slc_top_route_11`, 69e42b5 |
+| Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | bench `+test=workload` in the sign-off of `slc_top_route_14`, 8bf2cb3 |
+| Request to result, no contention | at most 10 cycles | 9 | bench `+test=latency` in the sign-off of `slc_top_route_14`, 8bf2cb3 |
 | Lookups per cycle, uniform random (no bar) | | 3.971 (seed 1) | bench `+test=random` in the sign-off of `slc_top_route_11`, 69e42b5 |
 | Setup at SS, `slc_slice`, sign-off | WNS at least 0 | +9.4 ps | `slc_slice_signoff_11` on the database of `slc_slice_route_10` |
 | Hold, `slc_slice`, sign-off (worst corner) | at least 0 | +8.1 ps (FF) | `slc_slice_signoff_11` |
@@ -36,14 +36,15 @@ The figures that each level's sign-off run compares with stand in `runs/signoff.
 | Clock-pin slew at TT, `slc_slice` | at most 60 ps | 49.7 ps | `slc_slice_route_10`, 99b340d |
 | Slice insertion at SS; skew; port skew (no bar) | | 381.7 ps; 82.3 ps; 44.5 ps | `slc_slice_route_7`, 8958b11 (runs 8 and 10 identical) |
 | DRC and LVS, `slc_slice` | clean | clean in the deck's 77 windows; LVS passes; no V1 marker in a full-chip run of the deck's V1 rules (run `slc_slice_route_7`, identical layout) | `slc_slice_route_10`, 99b340d |
-| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +9.5 ps after four ECO rounds | `slc_top_route_11`, 69e42b5 |
-| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +11.6 ps (TT), +25.4 ps (SS) | `slc_top_route_11`, 69e42b5 |
-| Slew at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs | 0 pins over; worst slice input 203.6 ps (`u_slice3/cfg_way_mask[34]`) | `slc_top_route_11`, 69e42b5 |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | 50.5 ps | `slc_top_route_11`, 69e42b5 |
-| Shift mode, `slc_top`: setup and hold | at least 0 | +27.4 ps (SS), +5.0 ps (FF) | `slc_top_route_11`, 69e42b5 |
-| Flat timing across both levels | setup and hold at least 0; every pin within its slew limit | setup +3.8 ps (SS), hold +5.1 ps (FF); **0 pins over** (worst slew slack 10.0 ps at SS); cells behind slice inputs 239.4 ps at most; capture minus launch clock across slice edges -153.8 to +110.1 ps (SS) | `make slc_top-flat-timing` on the trial top of run `slc_top_route_13`, 7ecbb0b (run `slc_top_route_11`: 4 pins over, 493.3 ps) |
-| Static IR drop inside `slc_top` | at most 1% | 0.90% (worst rail) | `slc_top_route_11`, 69e42b5 |
-| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_11`, 69e42b5 |
+| Setup at SS, `slc_top`, sign-off | WNS at least 0 | +5.1 ps after three ECO rounds | `slc_top_route_14`, 8bf2cb3 |
+| Hold, `slc_top`, functional mode | at least 0 | +5.0 ps (FF), +12.8 ps (TT), +25.1 ps (SS) | `slc_top_route_14`, 8bf2cb3 |
+| Slew and capacitance at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs; slice outputs within their views' limits | 0 pins over; worst slice input 202.2 ps (`u_slice3/cfg_set_mask[165]`); worst slice output 24.55 fF of 26.16 (`u_slice0/init_done`) | `slc_top_route_14`, 8bf2cb3 |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | 48.8 ps | `slc_top_route_14`, 8bf2cb3 |
+| Shift mode, `slc_top`: setup and hold | at least 0 | +71.3 ps (SS), +5.0 ps (FF) | `slc_top_route_14`, 8bf2cb3 |
+| Flat timing across both levels | setup and hold at least 0; every pin within its slew limit | setup +4.8 ps (SS), hold +5.0 ps (FF); **0 pins over** (worst slew slack 24.3 ps at SS); cells behind slice inputs 239.1 ps at most; capture minus launch clock across slice edges -179.2 to +118.1 ps (SS) | `make slc_top-flat-timing` on `slc_top_route_14`, 8bf2cb3 |
+| Static IR drop inside `slc_top` | at most 1% | 0.90% (worst rail) | `slc_top_route_14`, 8bf2cb3 |
+| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_route_14`, 8bf2cb3 |
+| Reserved M7 tracks, `slc_top` | every third M7 track left empty | nothing on a reserved track, full-height obstructions over all 1,557; a copy with one M7 wire on a reserved track fails the check | `make checks-tracks checks-tracks-break` on `slc_top_route_14`, 8bf2cb3 |
 | Die of `slc_top` | at most 191,200 um2 | 298.944 x 639.36 um (191,133 um2) | `slc_top_route_11`, 69e42b5 |
 | Cells, whole block | about 93,000 | 164,541 synthesized (77% over) | trial synthesis, 4888c01 |
 | SLVT share, `slc_slice` | at most 25% | 17.0% of cells | `slc_slice_route_10`, 99b340d |
