@@ -179,3 +179,23 @@ k = 48 i + 7 (``VSS``, 98 straps) and k = 48 i + 31 (``VDD``, 97).
 Not run on this top: the top's views and hand-off SDC, the other scripts of
 ``make checks`` (floorplan, SLVT share, IR split, clock report, four-state
 simulation, scan shift, hand-off read-back) and the manifest.
+
+Revision B on this top (run slc_top_b_9)
+----------------------------------------
+
+``make slc_top_b-final`` put revision B's 39 cells on this top, with the far
+pairs' inverters as INVx11 (905d0b6) for the first time in a layout, and
+rerouted the changed nets and the 3,021 nets beside the changed cells; the
+detailed route ended with no violation. Its whole sign-off run
+(``make slc_top_b-signoff``) found every ``cfg_no_promote`` pin within its
+220 ps limit, and two misses on revision A's own nets among those that the
+reroute took up::
+
+   fail slew/func/SS: 1 pins over; worst u_slice0/cfg_slice_mask[28] 0.2341 ns (at most 0.22)
+   fail hold/func/FF: -0.002527 ns (at least 0), u_config.captured_index[1]$_DFFE_PP_/QN to u_config.set_mask[116]$_SDFFE_PN0P_/D; 1 of 10040 endpoints miss
+
+Setup at SS reads +20.3 ps. Both misses stand as rows of ``signoff/pending``
+(``slc_top-b:electrical``, ``slc_top-b:slack``). The change already uses 39
+of the 40 cells that the change order allows, so a hold buffer would take
+the last one, and the slow edge wants its driver sized up or its old wire
+back. Neither was tried.

@@ -2,9 +2,9 @@
 
 Bakewell-SLC is the slice-steering and tag-lookup block of a 4 MB system-level cache, in ASAP7 at 800 MHz. Four clients each offer one 64-bit request a cycle. The block queues and hashes each request, maps its virtual slice to one of four physical slices, and steers it through a crossbar to one of eight set-bank pipes, which read sixteen ways of tags and the PLRU state from SRAM macros, pick hit, fill and victim, and answer on their own result links. A walker moves virtual slices between physical slices so that a slice can be powered down, and a register ring on its own 100 MHz clock programs the block. The top level `slc_top` holds four copies of the hardened slice `slc_slice` and 44 SRAM macros in all.
 
-![slc_top after routing and its ECO, run slc_top_route_11](runs/pictures/slc_top_route_11.png)
+![slc_top after routing and its ECO, run slc_top_route_14](runs/pictures/slc_top_route_14.png)
 
-The picture is the routed top of run `slc_top_route_11` after its post-route ECO (congestion map `runs/pictures/slc_top_route_11_congestion.png`, worst paths of the runs that the tables quote in `runs/*_worst_paths.txt`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to runs `slc_slice_route_8` and `slc_slice_route_10`) is in `runs/pictures/slc_slice_route_7.png`.
+The picture is the routed top of run `slc_top_route_14` after its post-route ECO (congestion map `runs/pictures/slc_top_route_14_congestion.png`, those of run `slc_top_route_11` beside them, worst paths of the runs that the tables quote in `runs/*_worst_paths.txt`): the four slice copies in one column, the client queues and the top's logic in the 52 um strip on the west side, and the result port buffers in the narrow east strip. The routed slice of run `slc_slice_route_7` (identical to runs `slc_slice_route_8` and `slc_slice_route_10`) is in `runs/pictures/slc_slice_route_7.png`.
 
 ## Status
 
@@ -61,7 +61,7 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Cells added or moved, `slc_slice` | at most 300 | 59 added, none moved, removed or resized | `slc_slice_b_1`, eb54fac |
-| Cells added or moved, `slc_top` | at most 40 | 39 added, none moved, removed or resized | `slc_top_b_3` on the top of `slc_top_route_11` |
+| Cells added or moved, `slc_top` | at most 40 | 39 added, none moved, removed or resized | `slc_top_b_9` on the top of `slc_top_route_14` |
 | Lookups per cycle, well-spread workload | at least 3.99 | 4.000 | revision B's bench in the sign-off of `slc_slice_b_1` |
 | Request to result, no contention | at most 10 cycles | 9 | the same |
 | Lookups per cycle, uniform random (no bar) | | 3.972 (seed 1, bits changed during the run) | revision B's bench in the sign-off `slc_slice_b_signoff_11` |
@@ -72,17 +72,17 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | DRC and LVS, `slc_slice` | clean | clean; LVS passes | `slc_slice_b_1`, eb54fac |
 | Equivalence, `slc_slice` | proved | 7,109 of 7,109 registers against revision A's synthesis with the change; against the patched RTL, 273 of 23,075 points rest on random runs | `slc_slice_b_1`, eb54fac |
 | Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 100%, 100% (slice) | `slc_slice_b_signoff_11` on the database of `slc_slice_b_1` |
-| Setup at SS, `slc_top` | WNS at least 0 | +17.0 ps | `slc_top_b_3` |
-| Hold, `slc_top`, functional mode | at least 0 | **-4.0 ps (FF)** on one scan input, +11.6 ps (TT), +25.4 ps (SS) | `slc_top_b_3` |
-| Shift mode, `slc_top`: setup and hold | at least 0 | +46.4 ps (SS), **-4.0 ps (FF)** | `slc_top_b_3` |
-| Slew at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs | **13 pins over, all `cfg_no_promote`, worst 980.2 ps** | `slc_top_b_3` |
+| Setup at SS, `slc_top` | WNS at least 0 | +20.3 ps | `slc_top_b_9` |
+| Hold, `slc_top`, functional mode | at least 0 | **-2.5 ps (FF)** on one revision A path that the change rerouted, +25.6 ps (SS) | `slc_top_b_9` |
+| Shift mode, `slc_top`: hold | at least 0 | **-2.5 ps (FF)**, the same path | `slc_top_b_9` |
+| Slew at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs | every `cfg_no_promote` pin within its limit; **1 pin over, `u_slice0/cfg_slice_mask[28]` at 234.1 ps**, a revision A net that the change rerouted (run `slc_top_b_3`: 13 `cfg_no_promote` pins over, worst 980.2 ps) | `slc_top_b_9` |
 | Clock-pin slew at TT, `slc_top` | at most 60 ps | 50.5 ps | `slc_top_b_3` |
 | Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_b_3` |
 | DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_b_3` |
 | Equivalence, `slc_top` | proved | against revision A's synthesis with the change | `slc_top_b_3` |
 | Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 99.7%, 99.0% (top) | `slc_top_b_3` |
 
-The whole sign-off run of `slc_top_b_3` (with `--record`) ends SIGNOFF FAIL on those two checks, both in `signoff/pending`; its other 28 checks pass. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
+The whole sign-off run of `slc_top_b_9` (without `--record`) fails `electrical` and `slack` on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top). Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
 
 `make checks_b` passed on the databases, netlists and reports of runs `slc_slice_b_1` and `slc_top_b_2` (status 0), before flat timing checked slews and before revision A's top was rebuilt: SLVT share 17.0% of the slice's 44,462 cells and none of the top's 34,189, IR split 0.81% and 0.90% (1.71% together, within 2%), the slice's clock tree at each corner (insertion mean 409.5 ps at SS, spread 86.5 ps, worst clock-pin slew 53.8 ps), the four-state simulation on the patched RTL, the scan shift through every chain of both final netlists (the slice's chains 3,554 and 3,555 flops, the top's ring chain 479), and flat timing across both levels (setup +7.0 ps at SS, hold +5.0 ps at FF). The floorplan check was not repeated, since revision B keeps revision A's placed databases.
 
@@ -140,16 +140,16 @@ Build results go to `build/`, which is not committed.
 
 ## What is closed and what is open
 
-Closed at this commit: both revisions of the slice (their whole sign-off runs end SIGNOFF PASS with the tightened bench), revision B's patches, change scripts, reference netlists, bench and model changes, the hand-off SDC of every level, revision, mode and corner, the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. Way mask writes, and in revision B the no-promote bits, are checked by the times at which the ring answers them. A lookup whose result left before the ring answered the write must use the old value, a lookup accepted after the ring answered a later frame to the map must use the new one, and only the lookups in between may use either. A ring node that answers such a write only on a repeat, after the core has already applied it, passes every run of the earlier benches and fails `+test=random` and `+test=ways` (way masks) or `+test=same_set` (CTRL) of this one. Revision B's random runs take their no-promote bits from the seed, and `+test=same_set` flips a partition's bit in the middle of a stream of its misses. Pipes of revision B whose no-promote gating fails only at distance 2 or 3 fail `+test=same_set` in the no-promote cases at those spacings. These were scratch copies of the RTL, run outside sign-off. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it gives repeaters to every slow net, also those with brackets in their names. The top of run `slc_top_route_11` ends its whole sign-off SIGNOFF PASS (its first run failed only `record`), the electrical check with the slice pins held to 220 ps among them. Of the scripts of `make checks`, run 10 passed them all; on run 11 flat timing fails on the four pins under Open, on the trial top of run `slc_top_route_13` it passes, and the rest were not run again.
+Closed at this commit: both revisions of the slice (their whole sign-off runs end SIGNOFF PASS with the tightened bench), revision B's patches, change scripts, reference netlists, bench and model changes, the hand-off SDC of every level, revision, mode and corner, the specification, interface and integration documents, the review table (`doc/design_review.rst`), the reference and Murphi models, the RTL of both levels at full size (frozen), and the testbench (twelve runs pass). The bench's macro models power up with seeded pseudo-random words, and the bench flips stored tag bits in its own tag macro model, so the PLRU clearing at initialization, the parity results, the writebacks of a walk over faulty lines and `PARITY_COUNT` are all checked; every mutant of both levels is caught. Parity covers the spare bit 31 too, and a hit that changes no field of an entry writes nothing, so a fault in a dirty entry outlives it; the specification states both, and the reference model, the bench's scoreboard and the bench's parity tests (spare-bit faults, hits that change nothing) follow them. Either rule taken out of the scoreboard makes `+test=ring` fail, and the RTL passes both unchanged. Way mask writes, and in revision B the no-promote bits, are checked by the times at which the ring answers them. A lookup whose result left before the ring answered the write must use the old value, a lookup accepted after the ring answered a later frame to the map must use the new one, and only the lookups in between may use either. A ring node that answers such a write only on a repeat, after the core has already applied it, passes every run of the earlier benches and fails `+test=random` and `+test=ways` (way masks) or `+test=same_set` (CTRL) of this one. Revision B's random runs take their no-promote bits from the seed, and `+test=same_set` flips a partition's bit in the middle of a stream of its misses. Pipes of revision B whose no-promote gating fails only at distance 2 or 3 fail `+test=same_set` in the no-promote cases at those spacings. These were scratch copies of the RTL, run outside sign-off. `make signoff` has rebuilt both levels from an empty build folder to GDS in one command, run each level's whole sign-off and then `make checks`, and ended with status 0 (run 10). The slice's ECO mirrors the scan flops whose own V1 cuts stand too near a supply via stack (`flow/scripts/v1_clear.tcl`), and the slice's whole sign-off ends SIGNOFF PASS. The top's ECO levels its trunk to the slices' registers as flat timing reads them (the four pins' mean plus 341.4 ps), which closed the port-path miss of flat timing, and it gives repeaters to every slow net, also those with brackets in their names. The top of run `slc_top_route_11` ends its whole sign-off SIGNOFF PASS (its first run failed only `record`), the electrical check with the slice pins held to 220 ps among them. Of the scripts of `make checks`, run 10 passed them all; on run `slc_top_route_14` flat timing and the reserved-track checks pass, and the rest were not run on it.
 
 The slice's ECO hands the repeater step the nets' database names too, as the top's does. In a trial on a copy of run 10's routed slice with the slew target lowered to 298 ps, it gave `u_pipe0.result_victim_addr[11]` a repeater that the old lookup had passed over, and make then reran the slice's ECO on a copy of run 10's build folder and wrote the same database, byte for byte (`runs/slc_slice_eco_2.rst`).
 
 Open (the flat timing item is the row of `signoff/pending`):
 
-- Slice outputs into the top (review finding CL-9). The slice views carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110). On the top of run `slc_top_route_12` sign-off found eight slice output pins over it (worst `u_slice0/p0_parity_error`, 32.55 fF against 20.98), and flat timing one top pin over 320 ps behind them (`place17614/A`, 323.0 ps). The top's ECO now buffers such pins beside the slice, and on the trial top of run `slc_top_route_13` no pin is over its limit in either reading. It stays open until a `make signoff` from an empty folder shows it, since the step has run only in a resumed third round.
-- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`), and one INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps (run `slc_top_b_5`). The change now puts the near pair's inverter behind a repeater, holds the ring copy inverted so that the ring read takes one AO21 a bit (39 cells), and places each register on its data register's clock leaf a third of the way from the far pair to the near one. On the top of run `slc_top_route_12` (run `slc_top_b_8`) every top cell input then reads 293.0 ps at most, hold is met in flat timing (+1.7 ps at FF), and one slice pin reads over 220 ps (`u_slice2/cfg_no_promote[1]`, 234.9 ps, the slice's cells behind it 257.9 ps, within their limit). The far pair's inverters are now INVx11 (905d0b6), which on the same wires read 217.9 ps at that pin and 307.4 ps at their own input, but have not been placed and routed. That pin is a row of `signoff/pending`; revision B's top has not been built on revision A's newest top, and it is not signed off.
+- Slice outputs into the top (review finding CL-9). The slice views carry a capacitance limit on each output pin (the pin's own capacitance plus the 5 fF of the slice's constraints, 16c1110). The top's ECO buffers each slice output whose load comes within 1 fF of it beside the slice. On run `slc_top_route_14`, built from an empty folder with that step in its first round (18 buffers), sign-off reads every slice output within its limit (worst `u_slice0/init_done`, 24.55 fF of 26.16) and flat timing no pin over its slew limit. It stays open only as far as no release run has yet shown it.
+- Revision B's `cfg_no_promote` (`runs/slc_top_b_5.rst`). Each bit's CTRL register must reach a pin on each of the four slices, whose two pairs lie 326 um apart, within 220 ps at every slice pin and 320 ps at every top cell input, with at most 40 cells. A single INVx13 reached the farthest pin at 980.2 ps (run `slc_top_b_3`), and one INVx8 for each pair on the register's QN left the inverters' inputs at up to 518.5 ps (run `slc_top_b_5`). The change now puts the near pair's inverter behind a repeater, holds the ring copy inverted so that the ring read takes one AO21 a bit (39 cells), and places each register on its data register's clock leaf a third of the way from the far pair to the near one. On the top of run `slc_top_route_12` (run `slc_top_b_8`) every top cell input then reads 293.0 ps at most, hold is met in flat timing (+1.7 ps at FF), and one slice pin reads over 220 ps (`u_slice2/cfg_no_promote[1]`, 234.9 ps, the slice's cells behind it 257.9 ps, within their limit). The far pair's inverters are now INVx11 (905d0b6). On the top of run `slc_top_route_14` (run `slc_top_b_9`) every `cfg_no_promote` pin is within its limit, but the change reroutes the 3,021 nets beside its cells as well, and two revision A paths among them now miss: `u_slice0/cfg_slice_mask[28]` at 234.1 ps against 220 ps at SS, and hold at FF by 2.5 ps from `u_config.captured_index[1]` to `u_config.set_mask[116]`. The change uses 39 of its 40 cells, so the mend is a narrower reroute or a change that spends its last cell on the hold path; neither has been tried. Both are rows of `signoff/pending`, and revision B's top is not signed off.
 - Review finding RV3-3 (hold at the slice inputs) is open. The final top of run `slc_top_route_10` held 6,629 hold buffers, 19% of its cells. Traced to the endpoints they protect (`scripts/hold_breakdown.tcl`), 3,848 feed scan inputs of top registers, 2,373 slice inputs, 1,866 data inputs of top registers, 315 other logic and one a clock gate, a buffer that feeds endpoints of two kinds counting under both. In an ECO trial on run 5 the slice inputs took 669 of 5,460. The trunk, now levelled to the slices' registers, clocks the top's registers earlier against them, which is the likely reason that more of the hold falls on the slice inputs; no run has tested that reading. RV3-2, RV3-4 (slice pitch), RV3-5 (slice outputs on the west edge) and RV3-7 are closed, and the floorplan check holds the first two.
 - The east half of the top's 52 um strip, beside the slices, is still its congested part, though the top routes with no overflow and no router violation. On the final top of run `slc_top_route_11` its vertical tracks carry 33.8% of their capacity in signal wire over the whole height and 50.1% between 240 and 320 um, against 8.6% and 29.2% in the west half (`scripts/strip_usage.py` on the final DEF; `runs/pictures/slc_top_route_11_congestion.png`). There is no bar for it, so it is no pending row.
 - The synthesized block has 164,541 cells against the estimate of 93,000; `WAYS` stays 16 because 12 ways would still leave it about 39% over (`doc/plan.rst`, Sizes).
-- Release 1.0: `make signoff` from an empty build folder with revision B in it has not yet run to its end. Its first candidate run stopped in the top's ECO (DRT-1231, above); it also showed that one run does not fit in a working session at `-j2` (the top's stages waited 19.8 minutes for a job slot, and revision A's checks waited for revision B's top, which commit b051d5b changes), so the next candidate runs at `-j3` with nothing beside it (`runs/release_1_0.rst`). Run `slc_top_route_11` was built by make in a copy of run 10's build folder with its slice stages up to date, and its ECO's fourth round was resumed by hand. The slice's own sign-off drives its inputs with a BUFx4 and cannot assume the stated 220 ps edge (`doc/plan.rst`, Slice ports), so flat timing stands in for the slice's cells behind its pins.
+- Release 1.0: `make signoff` from an empty build folder with revision B in it has not yet run to its end. Its first candidate run stopped in the top's ECO (DRT-1231, above), and the build of runs `slc_slice_route_13` and `slc_top_route_14` stopped there on RSZ-0074 before 8bf2cb3. That build took 5 h 4 min from the slice's synthesis to the top's final database, with the ECO resumed once, so one candidate run, which also holds revision B, both sign-off runs of each revision, the views and the checks, does not fit in one working session unless its build folder is kept from one session to the next. The slice's own sign-off drives its inputs with a BUFx4 and cannot assume the stated 220 ps edge (`doc/plan.rst`, Slice ports), so flat timing stands in for the slice's cells behind its pins.
 - The top routes without the router's 30 nm V1 spacing, because its M1-to-M2 rail via arrays have 18 nm between cuts, which the deck accepts under M2 but the router counted as 49,281 violations (`runs/slc_top_route_6.rst`). The deck finds no V1 marker of the top's own.
