@@ -194,7 +194,14 @@ reroute took up::
    fail slew/func/SS: 1 pins over; worst u_slice0/cfg_slice_mask[28] 0.2341 ns (at most 0.22)
    fail hold/func/FF: -0.002527 ns (at least 0), u_config.captured_index[1]$_DFFE_PP_/QN to u_config.set_mask[116]$_SDFFE_PN0P_/D; 1 of 10040 endpoints miss
 
-Setup at SS reads +20.3 ps. Both misses stand as rows of ``signoff/pending``
+Setup at SS reads +20.3 ps. Flat timing across both levels
+(``make checks_b-flat FLAT_JOBS=3``) fails only that hold path::
+
+   flat_timing slow: setup worst slack 7.0 ps, total negative slack 0.0 ps
+   flat_timing slow: worst slew at the cells behind the slice inputs 237.1 ps, 0 over their limit
+   flat_timing fast: hold worst slack -2.5 ps, total negative slack -2.5 ps
+
+Both misses stand as rows of ``signoff/pending``
 (``slc_top-b:electrical``, ``slc_top-b:slack``). The change already uses 39
 of the 40 cells that the change order allows, so a hold buffer would take
 the last one, and the slow edge wants its driver sized up or its old wire
