@@ -206,3 +206,15 @@ Both misses stand as rows of ``signoff/pending``
 of the 40 cells that the change order allows, so a hold buffer would take
 the last one, and the slow edge wants its driver sized up or its old wire
 back. Neither was tried.
+
+The whole sign-off run ended::
+
+   SIGNOFF FAIL slc_top-b (not signed off): 25 passed; failed: power, ir, slack, levels, record; open: electrical; not applicable: antenna, rebuilt, faults
+
+``power``, ``ir`` and ``levels`` stopped on ``macro.report: there is no file
+build/signoff/slc_slice_b/report.json``: revision B's slice had not been
+signed off in this build folder, since it was built by ``make
+slc_slice_b-views`` alone, and ``record`` then missed the power figure. The
+reserved M7 tracks are clear on revision B's final top as well
+(``make checks_b-tracks``, 3 passed). Clock-pin slew at TT reads 52.9 ps,
+DRC finds no marker and LVS passes.

@@ -77,13 +77,14 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | Shift mode, `slc_top`: hold | at least 0 | **-2.5 ps (FF)**, the same path | `slc_top_b_9` |
 | Slew at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs | every `cfg_no_promote` pin within its limit; **1 pin over, `u_slice0/cfg_slice_mask[28]` at 234.1 ps**, a revision A net that the change rerouted (run `slc_top_b_3`: 13 `cfg_no_promote` pins over, worst 980.2 ps) | `slc_top_b_9` |
 | Flat timing across both levels | setup and hold at least 0; every pin within its slew limit | setup +7.0 ps (SS), **hold -2.5 ps (FF)** on the same path, 0 pins over, cells behind slice inputs 237.1 ps at most | `make checks_b-flat` on `slc_top_b_9` |
-| Clock-pin slew at TT, `slc_top` | at most 60 ps | 50.5 ps | `slc_top_b_3` |
+| Clock-pin slew at TT, `slc_top` | at most 60 ps | 52.9 ps | `slc_top_b_9` |
 | Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_b_3` |
-| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_b_3` |
-| Equivalence, `slc_top` | proved | against revision A's synthesis with the change | `slc_top_b_3` |
-| Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 99.7%, 99.0% (top) | `slc_top_b_3` |
+| DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_b_9` |
+| Reserved M7 tracks, `slc_top` | every third M7 track left empty | nothing on a reserved track | `make checks_b-tracks` on `slc_top_b_9` |
+| Equivalence, `slc_top` | proved | against revision A's synthesis with the change | `slc_top_b_9` |
+| Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 99.7%, 99.0% (top) | `slc_top_b_9` |
 
-The whole sign-off run of `slc_top_b_9` (without `--record`) fails `electrical` and `slack` on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top). Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
+The whole sign-off run of `slc_top_b_9` (without `--record`) ended SIGNOFF FAIL: `electrical` is open and `slack` fails on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top), and `power`, `ir`, `levels` and `record` could not run, because revision B's slice had not been signed off in this build folder and its report was missing. Its other 25 checks passed. Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
 
 `make checks_b` passed on the databases, netlists and reports of runs `slc_slice_b_1` and `slc_top_b_2` (status 0), before flat timing checked slews and before revision A's top was rebuilt: SLVT share 17.0% of the slice's 44,462 cells and none of the top's 34,189, IR split 0.81% and 0.90% (1.71% together, within 2%), the slice's clock tree at each corner (insertion mean 409.5 ps at SS, spread 86.5 ps, worst clock-pin slew 53.8 ps), the four-state simulation on the patched RTL, the scan shift through every chain of both final netlists (the slice's chains 3,554 and 3,555 flops, the top's ring chain 479), and flat timing across both levels (setup +7.0 ps at SS, hold +5.0 ps at FF). The floorplan check was not repeated, since revision B keeps revision A's placed databases.
 
