@@ -20,7 +20,7 @@ The bench now checks way mask writes, and in revision B the no-promote bits, by 
 
 ### Revision A
 
-The slice is the database of run `slc_slice_route_10`, which run `slc_slice_route_13` repeats by MD5, and its whole sign-off on run 13 with the current bench ended **SIGNOFF PASS** (29 checks). The top is run `slc_top_route_14` (`runs/slc_top_route_14.rst`), built by make from an empty build folder in the working tree; its ECO's second and third rounds were run by make with `SLC_ECO_ROUNDS="2 3"` from the first round's database after the ECO script changed (8bf2cb3). Its whole sign-off run (without `--record`) ended **SIGNOFF PASS** (30 checks), `record` among them against the figures of run `slc_top_route_11`: 34,641 cells and 4,186.0 um2 of cell area. Flat timing and the reserved-track checks pass on it. The other scripts of `make checks` and the top's views and hand-off SDC were not run on it. Run 10 remains the last `make signoff` that ran to its end from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit 8bf2cb3 (23 steps passed, none failed, 32 minutes at nice 10 beside the top's ECO on 15 cores; 24.8 minutes on 6d470de beside the slice's routing). It now signs off the sources of all four configurations with coverage and mutants, in four runs beside the slice's placement, and checks the reserved-track cases. The commits after 8bf2cb3 change documents and run records only.
+The slice is the database of run `slc_slice_route_10`, which run `slc_slice_route_13` repeats by MD5, and its whole sign-off on run 13 with the current bench ended **SIGNOFF PASS** (29 checks). The top is run `slc_top_route_14` (`runs/slc_top_route_14.rst`), built by make from an empty build folder in the working tree; its ECO's second and third rounds were run by make with `SLC_ECO_ROUNDS="2 3"` from the first round's database after the ECO script changed (8bf2cb3). Its whole sign-off run (without `--record`) ended **SIGNOFF PASS** (30 checks), `record` among them against the figures of run `slc_top_route_11`: 34,641 cells and 4,186.0 um2 of cell area. Flat timing and the reserved-track checks pass on it. The other scripts of `make checks` and the top's views and hand-off SDC were not run on it. Run 10 remains the last `make signoff` that ran to its end from an empty build folder: it ran on commit 99b340d (287 minutes, status 0, `runs/slc_top_route_10.rst`). The RTL is frozen at commit 210294a (`runs/rtl_freeze.rst`). Every open item is listed in `signoff/pending` and below. The test command `bash .ci/run` passed with an empty HOME in a fresh clone of commit e8d3786 (23 steps passed, none failed, 30 minutes at nice 10 beside revision B's sign-off runs on 15 cores; 24.8 minutes on 6d470de beside the slice's routing). It has not been timed on an idle machine. It now signs off the sources of all four configurations with coverage and mutants, in four runs beside the slice's placement, and checks the reserved-track cases. The commits after e8d3786 change the README and run records only.
 
 The figures that each level's sign-off run compares with stand in `runs/signoff.csv`, written by the runs with `--record` (the top's of run `slc_top_route_11` and revision B's top of run `slc_top_b_3`; the slices' rows come from runs 10 and `slc_slice_b_1` through `scripts/signoff_figures.py`). The run records of revision A are `runs/slc_top_route_11.rst`, `runs/slc_top_route_10.rst`, `runs/slc_top_route_8.rst`, `runs/slc_top_eco_trial_8.rst` and, for the slice's ECO, `runs/slc_slice_route_7.rst` and `runs/slc_slice_eco_2.rst`.
 
@@ -84,7 +84,7 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | Equivalence, `slc_top` | proved | against revision A's synthesis with the change | `slc_top_b_9` |
 | Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 99.7%, 99.0% (top) | `slc_top_b_9` |
 
-The whole sign-off run of `slc_top_b_9` (without `--record`) ended SIGNOFF FAIL: `electrical` is open and `slack` fails on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top), and `power`, `ir`, `levels` and `record` could not run, because revision B's slice had not been signed off in this build folder and its report was missing. Its other 25 checks passed. Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
+The whole sign-off run of `slc_top_b_9` (without `--record`) ended SIGNOFF FAIL: `electrical` is open and `slack` fails on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top), and `power`, `ir`, `levels` and `record` could not run, because revision B's slice had not been signed off in this build folder and its report was missing. Its other 25 checks passed. Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. Revision B's slice of this session's build (run `slc_slice_b_3`, the same 59 cells on run `slc_slice_route_13`) ended its whole sign-off **SIGNOFF PASS** (30 checks), at +6.9 ps setup and +8.1 ps hold, the figures of run `slc_slice_b_1`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
 
 `make checks_b` passed on the databases, netlists and reports of runs `slc_slice_b_1` and `slc_top_b_2` (status 0), before flat timing checked slews and before revision A's top was rebuilt: SLVT share 17.0% of the slice's 44,462 cells and none of the top's 34,189, IR split 0.81% and 0.90% (1.71% together, within 2%), the slice's clock tree at each corner (insertion mean 409.5 ps at SS, spread 86.5 ps, worst clock-pin slew 53.8 ps), the four-state simulation on the patched RTL, the scan shift through every chain of both final netlists (the slice's chains 3,554 and 3,555 flops, the top's ring chain 479), and flat timing across both levels (setup +7.0 ps at SS, hold +5.0 ps at FF). The floorplan check was not repeated, since revision B keeps revision A's placed databases.
 
