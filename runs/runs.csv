@@ -91,4 +91,4 @@ slc_top_b_8,slc_top,final,15db85e,7.0,0.0,1.7,0,0,,,"revision B attempt 6 (each 
 slc_slice_route_13,slc_slice,final,a34ebfe,9.4,0.0,8.1,0,0,6569.9,44403,"built by make from an empty build folder on a new machine (make -j3 slc_top-route slc_slice_b-views NUM_CORES=8, working tree): eco.odb final.odb final.v final.def identical to slc_slice_route_10 (MD5); whole sign-off with the bench of e869fb9 SIGNOFF PASS (29 checks)"
 slc_top_route_14,slc_top,final,8bf2cb3,5.1,0.0,5.0,0,0,4186.0,34641,"built by make from an empty build folder in the same tree; ECO round 1 as the rehearsal on candidate run 1 (18 slice output buffers, 500 cells, -70.35/-44.67); round 2 stopped on RSZ-0074 at net _07917_ under 7a247a0 (twelve attempts in each of two sessions); with the move ladder of 8bf2cb3 resumed by make from round 1's database (SLC_ECO_ROUNDS=2 3): round 2 met +1.50/+4.62, round 3 met +5.09/+5.02; whole sign-off (no --record) SIGNOFF PASS (30 checks); flat timing PASS at every corner and mode (setup +4.8, hold +5.0, 0 pins over); reserved M7 tracks clear, the broken copy fails"
 slc_slice_b_3,slc_slice,final,8bf2cb3,6.9,0.0,8.1,0,0,6576.5,44462,"revision B's slice on slc_slice_route_13 (59 cells added), by make slc_slice_b-views in the same build; whole sign-off SIGNOFF PASS (30 checks)"
-slc_top_b_9,slc_top,final,8bf2cb3,20.3,0.0,-2.5,0,0,4193.5,34680,"revision B's top (39 cells, far pairs INVx11, first routed) on slc_top_route_14 by make slc_top_b-final: every cfg_no_promote pin within 220 ps; the reroute of the 3021 nets beside the changed cells left u_slice0/cfg_slice_mask[28] at 234.1 ps (SS) and hold -2.5 ps at FF on u_config.captured_index[1] to set_mask[116]; flat timing fails only that hold path (setup +7.0); whole sign-off SIGNOFF FAIL: slack, electrical open, and power/ir/levels/record without revision B's slice report in the folder; reserved M7 tracks clear"
+slc_top_b_9,slc_top,final,8bf2cb3,20.3,0.0,-2.5,0,0,4193.5,34680,"revision B's top (39 cells, far pairs INVx11, first routed) on slc_top_route_14 by make slc_top_b-final: every cfg_no_promote pin within 220 ps; the reroute of the 3021 nets beside the changed cells left u_slice0/cfg_slice_mask[28] at 234.1 ps (SS) and hold -2.5 ps at FF on u_config.captured_index[1] to set_mask[116]; flat timing fails only that hold path (setup +7.0); whole sign-off SIGNOFF FAIL: slack, electrical open, and power/ir/levels/record without revision B's slice report in the folder (those four passed in a --only run once slc_slice_b_3 was signed off); reserved M7 tracks clear"

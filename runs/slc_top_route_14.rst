@@ -218,3 +218,8 @@ slc_slice_b-views`` alone, and ``record`` then missed the power figure. The
 reserved M7 tracks are clear on revision B's final top as well
 (``make checks_b-tracks``, 3 passed). Clock-pin slew at TT reads 52.9 ps,
 DRC finds no marker and LVS passes.
+
+Revision B's slice was then signed off in the same folder (``make
+slc_slice_b-signoff``, SIGNOFF PASS, 30 checks), and a run of the four
+checks that had stopped, ``signoff run signoff/slc_top_b.toml --only
+power,ir,levels,record``, passed all four (SIGNOFF PARTIAL, 4 passed).

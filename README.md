@@ -84,7 +84,7 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | Equivalence, `slc_top` | proved | against revision A's synthesis with the change | `slc_top_b_9` |
 | Mutants, coverage (revision B's bench) | 26 of 30, 14 of 20; 90%, 90% | 30 of 30, 20 of 20; 99.7%, 99.0% (top) | `slc_top_b_9` |
 
-The whole sign-off run of `slc_top_b_9` (without `--record`) ended SIGNOFF FAIL: `electrical` is open and `slack` fails on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top), and `power`, `ir`, `levels` and `record` could not run, because revision B's slice had not been signed off in this build folder and its report was missing. Its other 25 checks passed. Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. Revision B's slice of this session's build (run `slc_slice_b_3`, the same 59 cells on run `slc_slice_route_13`) ended its whole sign-off **SIGNOFF PASS** (30 checks), at +6.9 ps setup and +8.1 ps hold, the figures of run `slc_slice_b_1`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
+The whole sign-off run of `slc_top_b_9` (without `--record`) ended SIGNOFF FAIL: `electrical` is open and `slack` fails on the two misses above, both rows of `signoff/pending` (`runs/slc_top_route_14.rst`, Revision B on this top), and `power`, `ir`, `levels` and `record` could not run, because revision B's slice had not been signed off in this build folder and its report was missing. Its other 25 checks passed. Once the slice was signed off, a run of those four checks alone (`--only power,ir,levels,record`) passed all four. Rows that name run `slc_top_b_3` come from revision B's top on the older top of run `slc_top_route_11`. Revision B's slice of this session's build (run `slc_slice_b_3`, the same 59 cells on run `slc_slice_route_13`) ended its whole sign-off **SIGNOFF PASS** (30 checks), at +6.9 ps setup and +8.1 ps hold, the figures of run `slc_slice_b_1`. The layouts of revision B with the change's cells highlighted are `runs/pictures/slc_slice_b_1.png` and `runs/pictures/slc_top_b_2.png` (`scripts/eco_picture.tcl`, drawn on the top of run 10). Paths through the SRAM macros are estimates here too.
 
 `make checks_b` passed on the databases, netlists and reports of runs `slc_slice_b_1` and `slc_top_b_2` (status 0), before flat timing checked slews and before revision A's top was rebuilt: SLVT share 17.0% of the slice's 44,462 cells and none of the top's 34,189, IR split 0.81% and 0.90% (1.71% together, within 2%), the slice's clock tree at each corner (insertion mean 409.5 ps at SS, spread 86.5 ps, worst clock-pin slew 53.8 ps), the four-state simulation on the patched RTL, the scan shift through every chain of both final netlists (the slice's chains 3,554 and 3,555 flops, the top's ring chain 479), and flat timing across both levels (setup +7.0 ps at SS, hold +5.0 ps at FF). The floorplan check was not repeated, since revision B keeps revision A's placed databases.
 
