@@ -78,7 +78,7 @@ Every path through an SRAM macro rests on the kit's typical-only macro models, s
 | Slew at SS, `slc_top` | at most 320 ps, 220 ps at slice data inputs | every `cfg_no_promote` pin within its limit; **1 pin over, `u_slice0/cfg_slice_mask[28]` at 234.1 ps**, a revision A net that the change rerouted (run `slc_top_b_3`: 13 `cfg_no_promote` pins over, worst 980.2 ps) | `slc_top_b_9` |
 | Flat timing across both levels | setup and hold at least 0; every pin within its slew limit | setup +7.0 ps (SS), **hold -2.5 ps (FF)** on the same path, 0 pins over, cells behind slice inputs 237.1 ps at most | `make checks_b-flat` on `slc_top_b_9` |
 | Clock-pin slew at TT, `slc_top` | at most 60 ps | 52.9 ps | `slc_top_b_9` |
-| Static IR drop inside `slc_top` | at most 1% | 0.79% (VDD), 0.90% (VSS) | `slc_top_b_3` |
+| Static IR drop inside `slc_top` | at most 1% | 0.90% (worst rail) | `slc_top_b_9` (the `--only power,ir,levels,record` run) |
 | DRC and LVS, `slc_top` | clean | clean in the deck's windows; LVS passes | `slc_top_b_9` |
 | Reserved M7 tracks, `slc_top` | every third M7 track left empty | nothing on a reserved track | `make checks_b-tracks` on `slc_top_b_9` |
 | Equivalence, `slc_top` | proved | against revision A's synthesis with the change | `slc_top_b_9` |
